@@ -93,6 +93,13 @@ ir-early:
 	ULBF_ODB=$(PLACED_ODB) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) flow/ir_early.tcl | tee $(LOGS)/ir_early.log
 
+# Feed points of the supply pads, from the floorplan's grid
+FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
+
+power-sources:
+	ULBF_ODB=$(FLOORPLAN_ODB) ULBF_SOURCES=$(CURDIR)/signoff/ulbf.power.toml \
+	  $(OPENROAD) flow/power_sources.tcl
+
 image:
 	ULBF_ODB=$(PLACED_ODB) ULBF_IMAGE=$(CURDIR)/runs/placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) \
@@ -108,7 +115,7 @@ include scripts/fourstate/fourstate.mk
 SIGNOFF      = signoff run signoff/ulbf.toml -j $(NUM_CORES)
 SIGNOFF_OUT := $(CURDIR)/build/signoff-runs
 
-.PHONY: model-test cases-check bench mutants early ci ci-function ci-flow
+.PHONY: model-test cases-check bench mutants coverage early ci ci-function ci-flow power-sources
 
 model-test:
 	python3 -m unittest discover -s tests/model
@@ -124,6 +131,9 @@ bench:
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
 
+coverage:
+	$(SIGNOFF) --only lock,design,coverage --out $(SIGNOFF_OUT)/coverage
+
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
@@ -133,7 +143,7 @@ early: place
 
 ci: ci-function ci-flow
 
-ci-function: model-test cases-check fourstate fourstate-fault mutants
+ci-function: model-test cases-check fourstate fourstate-fault mutants coverage
 
 ci-flow: place check-floorplan check-floorplan-cases early
 

@@ -2,12 +2,12 @@
 # ulbf.toml : sign-off configuration of the ulbf level
 # ============================================================================
 
-include = ["signoff/ulbf.limits.toml", "signoff/ulbf.timing.toml"]
+include = ["signoff/ulbf.limits.toml", "signoff/ulbf.timing.toml", "signoff/ulbf.power.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/ulbf/base/1_synth.v"
+synth = "build/flow/results/asap7/ulbf/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/ulbf/base/6_final.odb"
 gds   = "build/flow/results/asap7/ulbf/base/6_final.gds"
 
