@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-cases \
         place-report ir-early image restart clean cts route final signoff \
-        redo-cts redo-grt redo-route redo-final stage-report
+        redo-cts redo-grt redo-route redo-final stage-report views check-routed
 
 all: place
 
@@ -111,6 +111,8 @@ image:
 # ----------------------------------------------------------------------------
 
 include scripts/fourstate/fourstate.mk
+include scripts/scan_shift/scan_shift.mk
+include scripts/clocks/clocks.mk
 
 SIGNOFF      = signoff run signoff/ulbf.toml -j $(NUM_CORES)
 SIGNOFF_OUT := $(CURDIR)/build/signoff-runs
@@ -185,8 +187,46 @@ stage-report:
 	  sed -n '/^stage /,$$p' $(LOGS)/$(STAGE)_report_$$corner.log ; \
 	done
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+
+check-routed:
+	ULBF_ODB=$(FINAL_ODB) ULBF_CONFIG=$(CURDIR)/flow/config.mk \
+	  ULBF_STAGE=route $(OPENROAD) scripts/check_floorplan.tcl
+
+# The project's own checks of the final database and netlist, each with
+# the bad input that it must reject
+OWN_CHECKS = model-test cases-check fourstate fourstate-fault check-routed \
+             scan-shift scan-shift-fault clock-check slvt-share utilization clocks-fault
+
+# From a clean checkout: the flow to GDS, the views, sign-off in full and
+# the own checks.  Every part runs even after an earlier one has failed,
+# and the target fails if any did.
 signoff:
-	@echo "make $@: this stage is not built yet" ; exit 1
+	$(ORFS) finish
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory power-sources
+	git diff --exit-code -- signoff/ulbf.power.toml
+	@status=0 ; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full || status=1 ; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1 ; \
+	exit $$status
+
+# Hand-off views: GDS, abstract LEF, netlist, per-corner Liberty and SPEF,
+# and both modes' constraints
+VIEWS := $(CURDIR)/build/views
+
+views:
+	@for corner in slow fast ; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner ULBF_VIEWS=$(VIEWS) \
+	    RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1 ; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ulbf.gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/ulbf_*.tcl $(VIEWS)/
+	ls -l $(VIEWS)
 
 clean:
 	rm -rf $(BUILD)

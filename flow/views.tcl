@@ -1,0 +1,45 @@
+# ============================================================================
+# views.tcl : hand-off views of the routed block, one corner
+# ============================================================================
+
+# Each corner runs in a session of its own.  With both corners loaded, the
+# fast timing model takes the slow clock-to-output, which hides hold
+# misses at the chip level.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set corner $::env(CORNERS)
+set views  $::env(ULBF_VIEWS)
+file mkdir $views
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/ulbf_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Timing model in the functional mode
+# ----------------------------------------------------------------------------
+
+# The model is written without the ports' driving cell, which
+# write_timing_model would otherwise count into every arc.  The chip level
+# supplies its own drivers.
+set ::clock_tree_built 1
+rename set_driving_cell ulbf_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc [file dirname $::env(ULBF_SDC)]/func.sdc
+rename set_driving_cell {}
+rename ulbf_set_driving_cell set_driving_cell
+
+write_timing_model -library_name ulbf_$corner $views/ulbf_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------------
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/ulbf.lef
+  write_verilog $views/ulbf.v
+}
