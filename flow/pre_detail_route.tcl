@@ -1,94 +1,90 @@
 # ============================================================================
-# pre_detail_route.tcl : move macro pin columns off the M5 tracks
+# pre_detail_route.tcl : macro pins onto the M4 tracks, grid rebuilt
 # ============================================================================
 
-# The fakeram signal pins are 24 nm squares on M4 at one macro edge, and
-# the router reaches them only by a via to M5.  Where an M5 track runs
-# through the pin column, the detailed router found no path to some of the
-# pins of four tracker macros (DRT-0255) and stopped.  Each such macro
-# moves by the smallest multiple of 12 nm that leaves its pin column
-# between two tracks, inside the core and clear of every other instance.
-# The pins stay in their global-route cells, and the macro grid's vias
-# stay on the macros' supply rails.
+# The fakeram signal pins are 24 nm squares on M4, 60 nm above a multiple
+# of 48 nm from the macro's lower edge.  Only a macro whose lower edge lies
+# on a multiple of 48 nm has its pins centred on the M4 tracks.  Off the
+# tracks, the router found no planar access to any macro pin, reached them
+# only by vias to M5, stopped on DRT-0255 at four tracker macros and left
+# about 1,100 violations at the macro edges.  Each macro therefore moves
+# to the nearest such row that keeps it in the core and clear of every
+# other instance, and the grid is built again over the new positions.
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set m5    [$tech findLayer M5]
-set grid  [$block findTrackGrid $m5]
-set tracks [lsort -integer -unique [$grid getGridX]]
 set core  [$block getCoreArea]
+set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 
-proc crossed {tracks x0 x1} {
-  foreach track $tracks {
-    if {$track >= $x0 && $track <= $x1} {
-      return 1
-    }
-    if {$track > $x1} {
-      return 0
-    }
-  }
-  return 0
-}
-
-proc blocked {block inst box} {
+proc blocked {block inst x0 y0 x1 y1} {
   foreach other [$block getInsts] {
     if {$other eq $inst} {
       continue
     }
     set o [$other getBBox]
-    if {[$o xMin] < [lindex $box 2] && [$o xMax] > [lindex $box 0]
-        && [$o yMin] < [lindex $box 3] && [$o yMax] > [lindex $box 1]} {
+    if {[$o xMin] < $x1 && [$o xMax] > $x0 && [$o yMin] < $y1 && [$o yMax] > $y0} {
       return 1
     }
   }
   return 0
 }
 
-set moved 0
+# ----------------------------------------------------------------------------
+# Macros onto the track rows, lowest first
+# ----------------------------------------------------------------------------
+
+set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-
-  # Pin column of the M4 signal pins
-  set x0 ""
-  set x1 ""
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-      continue
+  if {[[$inst getMaster] isBlock]} {
+    if {[$inst getOrient] ni {R0 MY}} {
+      utl::error FLW 982 "[$inst getName]: pin rows are derived for R0 and MY only"
     }
-    set box [$iterm getBBox]
-    if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
-    if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
+    lappend macros [list [lindex [$inst getLocation] 1] $inst]
   }
-  if {$x1 - $x0 > 100} {
-    utl::error FLW 980 "[$inst getName]: signal pins are not in one column"
-  }
-  if {![crossed $tracks $x0 $x1]} {
+}
+
+set moved 0
+foreach item [lsort -integer -index 0 $macros] {
+  set inst [lindex $item 1]
+  lassign [$inst getLocation] x y
+  set rest [expr {$y % $pitch}]
+  if {$rest == 0} {
     continue
   }
-
-  set bbox [$inst getBBox]
+  set box [$inst getBBox]
   set found ""
-  foreach shift {12 -12 24 -24 36 -36} {
-    set box [list [expr {[$bbox xMin] + $shift}] [$bbox yMin] [expr {[$bbox xMax] + $shift}] [$bbox yMax]]
-    if {[crossed $tracks [expr {$x0 + $shift}] [expr {$x1 + $shift}]]
-        || [lindex $box 0] < [$core xMin] || [lindex $box 2] > [$core xMax]
-        || [blocked $block $inst $box]} {
+  foreach shift [list [expr {-$rest}] [expr {$pitch - $rest}] [expr {-$rest - $pitch}] [expr {2 * $pitch - $rest}]] {
+    set y0 [expr {[$box yMin] + $shift}]
+    set y1 [expr {[$box yMax] + $shift}]
+    if {$y0 < [$core yMin] || $y1 > [$core yMax]
+        || [blocked $block $inst [$box xMin] $y0 [$box xMax] $y1]} {
       continue
     }
     set found $shift
     break
   }
   if {$found eq ""} {
-    utl::error FLW 981 "[$inst getName]: no position within 36 nm clears the M5 tracks"
+    utl::error FLW 983 "[$inst getName]: no track row within two pitches is free"
   }
-
-  lassign [$inst getLocation] x y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $found}] $y
+  $inst setLocation $x [expr {$y + $found}]
   $inst setPlacementStatus FIRM
   puts [format "moved %s by %d nm" [$inst getName] $found]
   incr moved
 }
-puts "$moved macros moved off the M5 tracks"
+puts "$moved macros moved onto the M4 tracks"
+
+# ----------------------------------------------------------------------------
+# Grid over the new macro positions
+# ----------------------------------------------------------------------------
+
+# Nothing is detail-routed yet, so the grid is removed and built again
+# from the floorplan's own script.  The core grid comes out as before.
+if {$moved > 0} {
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  source $::env(PDN_TCL)
+  pdngen
+}
