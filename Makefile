@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-cases \
         place-report ir-early image restart clean cts route final signoff \
-        redo-cts redo-grt redo-route redo-final stage-report views check-routed
+        redo-cts redo-grt redo-route redo-final stage-report views check-routed eco
 
 all: place
 
@@ -175,6 +175,11 @@ redo-route:
 
 redo-final:
 	$(ORFS) do-finish
+
+# Timing repair on the routed database: reads 5_3_fillcell.odb and writes
+# 5_route.odb, ahead of make redo-final
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Timing, insertion delay and skew of one stage, in one session per corner
 # as sign-off reads them (make stage-report STAGE=5_1_grt)

@@ -14,11 +14,12 @@ set_clock_uncertainty -hold  8.0  [get_clocks clk_dfe]
 # clk_trk and clk_io
 # ----------------------------------------------------------------------------
 
-# The mux cell is u_cell inside u_mux_NAME. Synthesis either flattens the
-# clock unit into dotted names or keeps it as a hierarchy, which a pattern
-# cannot cross, so the second case names the leaf through its parent.
+# The mux cell is u_cell inside u_mux_NAME, beside the inverter of its
+# select. Synthesis either flattens the clock unit into dotted names or
+# keeps it as a hierarchy, which a pattern cannot cross, so the second case
+# names the leaf through its parent.
 proc mux_output {mux} {
-  set pins [get_pins -quiet -hierarchical *${mux}*/Y]
+  set pins [get_pins -quiet -hierarchical *${mux}*u_cell/Y]
   if {![llength $pins]} {
     foreach cell [get_cells -hierarchical $mux] {
       set pins [get_pins [get_full_name $cell]/u_cell/Y]
