@@ -113,6 +113,7 @@ image:
 include scripts/fourstate/fourstate.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/clocks/clocks.mk
+include scripts/crossings/crossings.mk
 
 SIGNOFF      = signoff run signoff/ulbf.toml -j $(NUM_CORES)
 SIGNOFF_OUT := $(CURDIR)/build/signoff-runs
@@ -205,7 +206,8 @@ check-routed:
 # The project's own checks of the final database and netlist, each with
 # the bad input that it must reject
 OWN_CHECKS = model-test cases-check fourstate fourstate-fault check-routed \
-             scan-shift scan-shift-fault clock-check slvt-share utilization clocks-fault
+             scan-shift scan-shift-fault clock-check slvt-share utilization clocks-fault \
+             crossings crossings-fault
 
 # From a clean checkout: the flow to GDS, the views, sign-off in full and
 # the own checks.  Every part runs even after an earlier one has failed,
