@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-cases \
-        place-report ir-early image restart clean cts route final signoff \
+        place-report ir-early image image-routed restart clean cts route final signoff \
         redo-cts redo-grt redo-route redo-final stage-report views check-routed eco
 
 all: place
@@ -106,6 +106,13 @@ image:
 	  flow/save_image.tcl
 	magick runs/placed.png -resize 600x600 -colors 16 PNG8:runs/placed.png
 
+# The routed block with its signal wires
+image-routed:
+	ULBF_ODB=$(RESULTS)/6_final.odb ULBF_IMAGE=$(CURDIR)/runs/routed.png ULBF_IMAGE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+	  flow/save_image.tcl
+	magick runs/routed.png -resize 600x600 -colors 32 PNG8:runs/routed.png
+
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
@@ -175,7 +182,7 @@ redo-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 redo-final:
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 # Timing repair on the routed database: reads 5_3_fillcell.odb and writes
 # 5_route.odb, ahead of make redo-final
