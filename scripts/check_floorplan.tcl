@@ -134,6 +134,11 @@ foreach row [$block getRows] {
     lappend intruders "row [$row getName]"
   }
 }
+# Routed wires are read shape by shape, since a wire's box is not
+# readable from Tcl
+set path_itr   [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 set wires 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -145,9 +150,14 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps [box_um $box] $notch]} {
-      incr wires
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[overlaps [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] $notch]} {
+          incr wires
+        }
+      }
     }
   }
 }
@@ -163,8 +173,12 @@ set cell_area  0.0
 set macro_area 0.0
 set flops      0
 set buffer_area 0.0
+# Fill cells are not counted, so the routed figure compares with the placed one
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -436,9 +450,13 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high_wires
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_wires
+      }
     }
   }
 }

@@ -25,3 +25,12 @@ name = "fakeram_256x64"
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Inputs left unread
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "Every register is a 32-bit word, so the byte-lane address bits are not decoded (interface 3). PSEL alone starts an access, and since every response comes in the access phase PENABLE carries nothing that the bridge needs."
