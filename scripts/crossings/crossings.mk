@@ -19,9 +19,11 @@ CROSSINGS_STAGE ?= $(firstword $(patsubst $(CROSSINGS_RESULTS)/%.odb,%, \
                      $(wildcard $(CROSSINGS_RESULTS)/6_final.odb $(CROSSINGS_RESULTS)/5_route.odb)) 5_1_grt)
 CROSSINGS_ODB   ?= $(CROSSINGS_RESULTS)/$(CROSSINGS_STAGE).odb
 
-# Parasitics come from these files when given, else from the database
-ULBF_SPEF_SLOW ?=
-ULBF_SPEF_FAST ?=
+# Parasitics come from the flow's extracted SPEF when it exists, which
+# serves both corners since one set of RC rules covers them, else from
+# the database
+ULBF_SPEF_SLOW ?= $(wildcard $(CROSSINGS_RESULTS)/6_final.spef)
+ULBF_SPEF_FAST ?= $(ULBF_SPEF_SLOW)
 
 # The WC and BC NLDM files of LVT, RVT and SLVT, and the three SRAM macros,
 # one corner at a time

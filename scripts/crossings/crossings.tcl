@@ -148,7 +148,13 @@ if {$spef ne ""} {
   read_spef $spef
   emit parasitics $mode $corner spef $spef
 } elseif {[detail_routed]} {
+  # Extracted parasitics reach the timer only through a SPEF file
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [required RCX_RULES]
+  close [file tempfile extracted crossings.spef]
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted
   emit parasitics $mode $corner extracted [file tail $::env(RCX_RULES)]
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
