@@ -28,7 +28,7 @@ The findings are listed in the following table.
 ==== ======== ============================================ ============================================ ============================= ==========
 id   severity failing case                                 fix                                          cover                         status
 ==== ======== ============================================ ============================================ ============================= ==========
-R1   high     An up-counter divider makes clk_io rise one  Divider encoding (trk, io) with both rising  four-state alignment run;     open
+R1   high     An up-counter divider makes clk_io rise one  Divider encoding (trk, io) with both rising  four-state alignment run;     pass
               clk_dfe cycle after clk_trk, while the SDC   on the same clk_dfe edge, and generated      crossing table
               times clk_trk to clk_io at 1627.6 ps instead clocks with those edges (specification 2.2).
               of 813.8 ps.
@@ -61,9 +61,9 @@ R10  medium   A set swap reads the new bank before an APB  Active bank judged at
 R11  medium   In shift mode the divided trees lose the     Matched delay on the divided muxes' test     signoff slack in shift at FF  open
               divider delay, and repair never sees shift   inputs; flow SDC with test_mode and scan_en
               hold across trees.                           free (2.3).
-R12  medium   A macro turned R90 puts its M4 supply        Macros only in R0, MY, MX or R180, pins to   floorplan check; signoff      open
+R12  medium   A macro turned R90 puts its M4 supply        Macros only in R0, MY, MX or R180, pins to   floorplan check; signoff      pass
               stripes parallel to the M5 straps.           channels facing the logic.                   macros
-R13  medium   An outline sized from synthesized cells      Size from the scan-swapped netlist plus      utilization on the routed     open
+R13  medium   An outline sized from synthesized cells      Size from the scan-swapped netlist plus      utilization on the routed     pass
               reads near 60% when routed.                  hold, tree and port growth.                  design
 S1   high     Symbols without signal drive both loops to   THRESHOLD per beam; below it, or at zero,    bench run noise_gap; model    pass
               random words.                                the words hold (4.6).                        test
@@ -95,3 +95,21 @@ S8   medium   The discriminator's own noise, about 0.85    None yet. Choosing th
               one), because the interpolant's taps sit
               about -0.5.
 ==== ======== ============================================ ============================================ ============================= ==========
+
+3. Status on the routed design
+==============================
+
+The first routed run (run 10 in runs/) was checked by ``signoff run`` in
+full and by the project's own scripts.  R1 is covered by the four-state
+alignment run and by the crossing table, whose clk_trk and clk_io rows are
+timed in one clk_dfe period and are positive in mode func at both
+corners.  R12 passes the floorplan check and signoff's macros check, and
+R13 reads 53.72% on the routed L core.  R11 is confirmed as a miss: in
+shift mode hold fails from the clk_dfe tree into the divided trees (-68.3
+ps at SS and -18.4 ps at FF on signoff's worst endpoints), because the
+matched delay on the muxes' test inputs does not make up for the later
+divided trees.  R6 is open because the skew script fails on the trees'
+mean insertion and clk_trk's spread, although the divider and div_sync
+registers arrive together on their early branch.  R5 is open until
+signoff's drop analysis with the pad feed points is recorded.
+

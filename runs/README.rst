@@ -24,6 +24,9 @@ run  netlist             box (um)    stage       WNS          TNS         hold W
 7    final RTL, 4 beams  225.504     clock tree  +3.7 ps      0           +6.4 ps   n/a       n/a     53.62%
 7    final RTL, 4 beams  225.504     global rt.  +24.2 ps     0           +9.8 ps   0         n/a     53.73%
 8    final RTL, 4 beams  225.504     global rt.  +36.2 ps     0           +10.0 ps  0         n/a     53.72%
+8    final RTL, 4 beams  225.504     detail rt.  n/a          n/a         n/a       n/a       n/a     stopped, DRT-0255
+9    final RTL, 4 beams  225.504     detail rt.  n/a          n/a         n/a       n/a       1132    stopped
+10   final RTL, 4 beams  225.504     sign-off    +51.4 ps     0           -206.8 ps n/a       2+368   53.72%
 ===  ==================  ==========  ==========  ===========  ==========  ========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
@@ -60,6 +63,18 @@ targets and the late leaves upsized.  At the global route every clock's
 mean insertion is inside its band (clk_dfe 363.7 ps, clk_trk 409.5 ps,
 clk_io 408.0 ps), and clk_trk's spread is 89.1 ps, still over 80 ps.
 
+Runs 8 to 10 route the global route of run 8 in detail
+(detailed_route.rst).  The router stopped on unreachable macro pins in
+run 8, and stalled at 1,132 violations at the macro pin columns in run 9.
+Run 10 moves the macros onto the M4 track rows before routing and rebuilds
+the grid over them; the router ended with 2 violations after 64
+iterations (78 minutes, 34.8 GB), and the flow went on to fill, the final
+report and GDS.  Its figures are from ``signoff run`` in full
+(signoff.rst): WNS is functional setup at SS, hold is the worst over both
+modes (shift-mode output hold at SS; functional hold is -2.9 ps at FF),
+and DRC is the router's 2 markers and the deck's 368.  Area is the
+routed utilization of the L core without fill.
+
 The records are as follows.
 
 - floorplan_size.rst: the die size from the placed netlist (runs 1 and 2).
@@ -72,7 +87,12 @@ The records are as follows.
 - clock_tree.rst: the tree builder's faults, insertion delay and skew, and
   repair with both corners loaded (runs 6 and 7).
 - global_route.rst: repair with global-route parasitics, one corner at a
-  time (runs 6 and 7).
+  time (runs 6 to 8).
+- detailed_route.rst: the router's stops on the macro pins and the move of
+  the macros onto the M4 tracks (runs 8 to 10).
+- signoff.rst: the full sign-off run on run 10, with runs/signoff.csv.
+- rtl_freeze.rst: the RTL freeze and the die area at 54% utilization.
+- The routed picture is routed.png (``make image-routed``).
 
 The floorplan check's bad inputs are in tests/cases/floorplan_*.tcl.
 ``make check-floorplan-cases`` runs each on the placed database and fails

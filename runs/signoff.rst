@@ -1,0 +1,81 @@
+Sign-off of run 10
+==================
+
+``signoff run signoff/ulbf.toml`` was run in full on the routed GDS and
+database of run 10, in both modes, at SS, TT and FF with extracted
+parasitics.  It took 27 minutes with 8 jobs.  Its verdict::
+
+   SIGNOFF FAIL ulbf (not signed off): 22 passed; failed: structure, routing,
+   drc, slack, clocks, electrical, record; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Three of the seven failures were settled without touching the design.
+``structure`` named three unread inputs (apb_paddr[1:0] and apb_penable),
+which the interface leaves undecoded; they are now listed under
+``[[allow]]`` with that reason.  ``record`` failed because runs/signoff.csv
+did not exist yet; a second full run with ``--record`` wrote it.  The rest
+stand in signoff/pending with their figures.
+
+Timing
+------
+
+The slack at each corner is listed in the following table, in ps.
+
+=====  =====  =========  =========
+mode   check  corner     slack
+=====  =====  =========  =========
+func   setup  SS         +51.4
+func   setup  TT         +173.2
+func   setup  FF         +224.1
+func   hold   SS         +13.4
+func   hold   TT         +8.9
+func   hold   FF         -2.9
+shift  setup  SS         +807.1
+shift  hold   SS         -206.8
+shift  hold   TT         -144.5
+shift  hold   FF         -118.2
+=====  =====  =========  =========
+
+The functional hold miss is three write-data pins of the beam-3 delay-line
+macro, by 6.95 ps in all.  In shift, 35 of the 113 output ports
+(apb_prdata) miss hold against the scan_clk mean, since they are launched
+from the short pclk tree, and 618 register endpoints miss at SS, 575 at TT
+and 526 at FF, mostly from the clk_dfe tree into the later divided trees::
+
+   fail hold/shift/SS: -0.068274 ns (at least 0), u_apb_regs/u_config/cfg_mu_init[61]$_SDFFE_PP0P_/QN
+        to u_loop_ctrl/g_beam[3].integral_timing_q[13]$_SDFFE_PP0P_/D; 618 of 20710 endpoints miss
+
+The flow's hold repair ran in the functional mode only, so none of these
+paths had been repaired.  ``electrical`` finds 19 pins over the 0.32 ns
+slew limit at SS and TT (worst 0.326 ns) and 40 at FF (worst 0.340 ns), and
+``clocks`` one clock pin at 62.3 ps against 60 ps at TT.  All of these are
+for a repair on the routed database (flow/eco.tcl, not yet run).
+
+Layout
+------
+
+``routing`` finds the two M4 spacing markers that the router left, at the
+lowest pins of the delay0 macros above the abutting delay1 macros.
+``drc`` finds 364 ``M6.W.2`` markers (M6 wider than 640 nm across its
+direction) and 4 ``V7.M7.EN.1``, all at the grid's M5-to-M8 via stacks,
+whose M6 and M7 pads take the 1.6 um height of the M8 straps.  The stock
+grid, which straps M7 between M6 and M8, has neither.  ``lvs`` passes with
+the fakeram macros as black boxes (the kit has no LVS deck: metal and vias
+were traced to the cells' pins).
+
+Power and drop
+--------------
+
+The workload run gives 120.1 mW at SS, 91.1 mW of it in the macros, which
+carry the specification's powers, so the figure is an estimate.  With the
+supplies fed at the 400 VDD and 240 VSS points across the 16 um pads
+(power.sources, 50 um sites), the worst static drop is 2.82% (17.8 mV),
+under the 3% limit.
+
+Not run or not applicable
+-------------------------
+
+``antenna`` is not applicable, since ASAP7 has no antenna rules.
+``levels``, ``frozen``, ``rebuilt`` and ``faults`` have nothing to judge:
+the block is flat, nothing is frozen, no view is committed, and no
+project-specific fault is listed.
