@@ -13,8 +13,14 @@ Three of the seven failures were settled without touching the design.
 ``structure`` named three unread inputs (apb_paddr[1:0] and apb_penable),
 which the interface leaves undecoded; they are now listed under
 ``[[allow]]`` with that reason.  ``record`` failed because runs/signoff.csv
-did not exist yet; a second full run with ``--record`` wrote it.  The rest
-stand in signoff/pending with their figures.
+did not exist yet.  A second full run with ``--record`` (26 minutes) wrote
+it, with the same figures, and ended::
+
+   SIGNOFF OPEN ulbf (not signed off): 23 passed; open: routing, drc, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+The five open checks stand in signoff/pending with their figures.
 
 Timing
 ------

@@ -1,0 +1,17 @@
+name,figure,value
+ulbf,bench_beam_latency_ns,78.144
+ulbf,bench_products_per_10_cycles,8
+ulbf,bench_update_latency_samples,59.2
+ulbf,cell_area_um2,13661
+ulbf,core_area_um2,48910.4
+ulbf,die_area_um2,50839.9
+ulbf,excepted_endpoints,174
+ulbf,exceptions,12
+ulbf,hold_slack_ns,-0.206778
+ulbf,max_delays_ns,0.8138
+ulbf,period_ns,0.8138
+ulbf,power_mw,120.098
+ulbf,setup_slack_ns,0.051355
+ulbf,synth_cells,105331
+ulbf,timed_endpoints,41654
+ulbf,wire_length_um,507535

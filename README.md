@@ -16,9 +16,11 @@ sit along the north edge and the north part of the west edge, and the
 eight weight macros face their MACs in the west-centre.
 
 **Status: not signed off.** The full-size design is routed to GDS (run 10)
-and `signoff run` has been made on it in full, in both modes: 22 checks
-pass and 7 fail (`SIGNOFF FAIL`). Functional-mode setup is met at every
-corner; the misses are shift-mode hold, three functional hold endpoints,
+and `signoff run` has been made on it in full, in both modes. The first
+run gave `SIGNOFF FAIL` (22 checks passed, 7 failed); with the unread APB
+inputs listed and the figures recorded, the repeat gives `SIGNOFF OPEN`:
+23 checks pass, and the 5 that fail are on the pending list. Functional-mode
+setup is met at every corner; the misses are shift-mode hold, three functional hold endpoints,
 slew at 40 pins, two router markers and 368 DRC markers of the power
 grid's via stacks. Each stands in [signoff/pending](signoff/pending) with
 its figure. The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
@@ -60,7 +62,7 @@ signoff's checks of those names within *signoff 10*.
 | mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 16 of 20 | mutants |
 | placed instances | about 50,000 | 106,702 (105,331 synthesized cells) | signoff 10 |
 | die area | none until the goal at freeze | 50,840 um2 routed; 50,586 um2 at 54% of the L | own 10 |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF FAIL, 7 checks (signoff/pending) | signoff 10 |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF OPEN: 23 pass, 5 open (routing, drc, slack, clocks, electrical) | signoff 10 |
 
 Figures that rest on the fakeram macros, whose Liberty is typical only, are
 estimates, and so are the power and the drop, which take the macros'
@@ -112,8 +114,8 @@ Verilog and Python 3. All of them are installed on the project's machines.
 | `make ci` | the test command: model tests, case check, four-state checks and their faults, bench, mutants and coverage, flow through placement, floorplan check with its bad inputs, signoff's early run |
 | `make bench` | signoff's lock, design and bench checks |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow` |
-| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` in full and the own checks with their bad inputs |
-| `make views` | GDS, abstract LEF, netlist, per-corner Liberty and SPEF, and both modes' constraints into `build/views` |
+| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` in full and the own checks with their bad inputs (written; its parts were run one by one on run 10, not yet as one target) |
+| `make views` | GDS, abstract LEF, netlist, per-corner Liberty and SPEF, and both modes' constraints into `build/views` (written, not yet run) |
 | `make redo-cts`, `redo-grt`, `redo-route`, `redo-final` | one stage again from the saved database before it |
 | `make eco` | timing and slew repair on the routed database (written, not yet run) |
 | `make check-floorplan`, `check-routed` | floorplan, pin, macro, supply, layer and scan targets on the placed or routed database |
