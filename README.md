@@ -115,7 +115,7 @@ Verilog and Python 3. All of them are installed on the project's machines.
 | `make bench` | signoff's lock, design and bench checks |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow` |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` in full and the own checks with their bad inputs (written; its parts were run one by one on run 10, not yet as one target) |
-| `make views` | GDS, abstract LEF, netlist, per-corner Liberty and SPEF, and both modes' constraints into `build/views` (written, not yet run) |
+| `make views` | GDS, abstract LEF, netlist, per-corner Liberty and SPEF, and both modes' constraints into `build/views`, one corner a session (run on run 10: clock-to-output of apb_prdata[0] 187 ps slow, 106 ps fast) |
 | `make redo-cts`, `redo-grt`, `redo-route`, `redo-final` | one stage again from the saved database before it |
 | `make eco` | timing and slew repair on the routed database (written, not yet run) |
 | `make check-floorplan`, `check-routed` | floorplan, pin, macro, supply, layer and scan targets on the placed or routed database |
