@@ -41,7 +41,7 @@ R3   high     A disabled beam's clock gate stops weight    Weight banks on the f
 R4   high     Long-prefix symbols look like late marks and ant_tuser[1], products of the first 64       bench run long_prefix         pass
               give a 65-sample plateau in the correlation. prefix samples left out, tlast after 548 or
                                                            580 beats (4.1, 4.5, 4.7).
-R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups under different bump sites, early drop run; signoff ir    open
+R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups under different bump sites, early drop run; signoff ir    pass
               about 6% drop with one feed point a bump.    feed points across each pad, straps sized
                                                            from an early drop run.
 R6   high     A div_sync register on an ordinary leaf sees div_sync register and divider on one early   skew script; signoff clocks   open
@@ -110,6 +110,7 @@ ps at SS and -18.4 ps at FF on signoff's worst endpoints), because the
 matched delay on the muxes' test inputs does not make up for the later
 divided trees.  R6 is open because the skew script fails on the trees'
 mean insertion and clk_trk's spread, although the divider and div_sync
-registers arrive together on their early branch.  R5 is open until
-signoff's drop analysis with the pad feed points is recorded.
+registers arrive together on their early branch.  R5 passes: with each
+rail fed at points across its 16 um pads (50 um sites, power.sources),
+signoff's drop analysis at SS reads 2.82% against the 3% limit.
 
