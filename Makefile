@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-cases \
         place-report ir-early image image-routed restart clean cts route final signoff \
-        redo-cts redo-grt redo-route redo-final stage-report views check-routed eco
+        redo-cts redo-grt redo-route redo-final stage-report views check-routed eco grt-repair
 
 all: place
 
@@ -121,11 +121,12 @@ include scripts/fourstate/fourstate.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/clocks/clocks.mk
 include scripts/crossings/crossings.mk
+include scripts/views/views.mk
 
 SIGNOFF      = signoff run signoff/ulbf.toml -j $(NUM_CORES)
 SIGNOFF_OUT := $(CURDIR)/build/signoff-runs
 
-.PHONY: model-test cases-check bench mutants coverage early ci ci-function ci-flow power-sources
+.PHONY: model-test cases-check bench mutants bench-units coverage early ci ci-function ci-flow power-sources
 
 model-test:
 	python3 -m unittest discover -s tests/model
@@ -144,6 +145,11 @@ mutants:
 coverage:
 	$(SIGNOFF) --only lock,design,coverage --out $(SIGNOFF_OUT)/coverage
 
+# The bench with its RTL-only unit assertions, built from the models of
+# the mutants run (runs/mutants.rst)
+bench-units: mutants
+	scripts/bench_units/run_bench_units.sh $(CURDIR)/build/bench-units $(SIGNOFF_OUT)/mutants
+
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
@@ -153,7 +159,7 @@ early: place
 
 ci: ci-function ci-flow
 
-ci-function: model-test cases-check fourstate fourstate-fault mutants coverage
+ci-function: model-test cases-check fourstate fourstate-fault mutants bench-units coverage
 
 ci-flow: place check-floorplan check-floorplan-cases early
 
@@ -184,10 +190,51 @@ redo-route:
 redo-final:
 	$(ORFS) do-finish do-gds
 
-# Timing repair on the routed database: reads 5_3_fillcell.odb and writes
-# 5_route.odb, ahead of make redo-final
-eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# Repair at global route (flow/eco.tcl), one session a mode: shift with the
+# shift-mode constraints, which the flow's own repair does not see, then
+# func again with the flow's constraints, which repairs what the shift pass
+# may have cost func.  It rewrites 5_1_grt.odb ahead of detailed routing,
+# keeping the global route's result as 5_1_grt_before_repair.odb.
+grt-repair:
+	cp constraints/shift.sdc $(RESULTS)/5_1_shift.sdc
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_before_repair.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift \
+	  ECO_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
+	  ULBF_ECO_IN=5_1_grt_before_repair.odb ULBF_ECO_SDC=5_1_shift.sdc ULBF_ECO_OUT=5_1_grt_shift.odb \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair_shift > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
+	  ECO_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
+	  ULBF_ECO_IN=5_1_grt_shift.odb ULBF_ECO_SDC=5_1_grt.sdc ULBF_ECO_OUT=5_1_grt_repair.odb \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair_func > /dev/null
+	cp $(RESULTS)/5_1_grt_repair.odb $(RESULTS)/5_1_grt.odb
+	grep -h -A4 -e "^eco " -e "FLW-097" $(LOGS)/5_1_grt_repair_shift.log $(LOGS)/5_1_grt_repair_func.log
+
+# Global-route parasitics read hold about 10 ps better than extraction
+GRT_HOLD_MARGIN = 10
+
+# Repair on the routed database (flow/eco.tcl), one session a mode: func
+# with the flow's constraints, then shift with the shift-mode constraints,
+# then func again, which repairs what the shift pass may have cost func.
+# It reads 5_3_fillcell.odb, the detailed router's result, and writes
+# 5_4_eco.odb, which becomes 5_route.odb for the final stage.
+ECO_ODB := $(RESULTS)/5_4_eco.odb
+
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl constraints/shift.sdc
+	cp constraints/shift.sdc $(RESULTS)/5_4_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
+	  ULBF_ECO_IN=5_3_fillcell.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco_func.odb \
+	  RUN_LOG_NAME_STEM=5_4_eco_func > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift \
+	  ULBF_ECO_IN=5_4_eco_func.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift.odb \
+	  RUN_LOG_NAME_STEM=5_4_eco_shift > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
+	  ULBF_ECO_IN=5_4_eco_shift.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco.odb \
+	  RUN_LOG_NAME_STEM=5_4_eco_check > /dev/null
+	cp $(ECO_ODB) $(RESULTS)/5_route.odb
+	grep -h -A3 -e "^eco " -e "FLW-097" $(LOGS)/5_4_eco_func.log $(LOGS)/5_4_eco_shift.log \
+	  $(LOGS)/5_4_eco_check.log
+
+eco: $(ECO_ODB)
 
 # Timing, insertion delay and skew of one stage, in one session per corner
 # as sign-off reads them (make stage-report STAGE=5_1_grt)
@@ -214,13 +261,17 @@ check-routed:
 # the bad input that it must reject
 OWN_CHECKS = model-test cases-check fourstate fourstate-fault check-routed \
              scan-shift scan-shift-fault clock-check slvt-share utilization clocks-fault \
-             crossings crossings-fault
+             crossings crossings-fault views-check views-check-fault
 
 # From a clean checkout: the flow to GDS, the views, sign-off in full and
 # the own checks.  Every part runs even after an earlier one has failed,
 # and the target fails if any did.
 signoff:
-	$(ORFS) finish
+	$(ORFS) grt
+	$(MAKE) --no-print-directory grt-repair
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory eco
+	$(ORFS) do-finish do-gds
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory power-sources
 	git diff --exit-code -- signoff/ulbf.power.toml

@@ -14,7 +14,7 @@ ULBF combines the eight antenna streams of one 100 MHz FR2 carrier (120 kHz
 subcarrier spacing, 122.88 Msps, 1,024-sample symbols) into four beams, and
 corrects the timing and frequency of each beam from its own cyclic-prefix
 correlation. It is one flat level, ``ulbf``, in ASAP7, with 20 SRAM macros and
-about 50,000 placed instances.
+about 107,000 placed instances (section 7.1).
 
 One sample period is 8.138 ns: 10 clk_dfe, 5 clk_trk or 2.5 clk_io cycles. The
 number of beams is the package parameter ``ULBF_BEAMS`` (3 or 4). The ports
@@ -555,14 +555,15 @@ the project has its own.
 7.1 Size
 --------
 
-The full RTL at four beams synthesizes to 102,959 cells (12,397 um2), of
-which 9,430 are flip-flops, against the plan's estimate of 41,000. The
-tracker holds 49,275 cells (Farrow 18,904, correlator 15,235, derotator
-9,721) and loop control 24,108. The placed design has 103,005 instances,
-and the growth to routing (hold buffers at the macro inputs and flops, and
-the clock tree) brings it to about 111,700. Three beams would give about
-104,000, because the excess lies in datapaths shared by the beams, so the
-number of beams stays at four.
+The planned size is about 105,000 synthesized cells and 107,000 placed
+instances at four beams (``ULBF_BEAMS`` = 4). The first estimate of 50,000
+instances was about two times low, as the first synthesis showed. The full
+RTL at four beams synthesizes to 102,959 cells (12,397 um2), of which 9,430
+are flip-flops. The tracker holds 49,275 cells (Farrow 18,904, correlator
+15,235, derotator 9,721) and loop control 24,108. Four beams match the 20
+macros. Three beams would save only about 7% of the instances, because the
+excess lies in datapaths that the beams share, so the number of beams stays
+at four.
 
 7.2 Outline
 -----------
@@ -573,7 +574,10 @@ utilization of the L-shaped core, counting cells, taps and macros, from the
 placed scan-swapped netlist plus the growth expected up to routing (five
 hold buffers per macro input, 0.28 per flip-flop, one tree buffer per 20
 flip-flops). With 21,470 um2 to hold, the L core is 39,760 um2 and the box
-225.5 um on a side. The routed utilization must lie between 53% and 55%.
+225.5 um on a side. At RTL freeze the outline became a limit: a die of
+49,700 to 50,600 um2, from 54% of the L with the frozen netlist's tree and
+hold buffers. The die is 224.532 by 224.64 um (50,439 um2), whose L core
+holds 39,449 um2. The routed utilization must lie between 53% and 55%.
 
 The regions follow the data. The antenna pins and the ingress are on the
 west edge below the west macro group. The four MAC stripes and their eight
@@ -584,10 +588,13 @@ one along the north part of the west edge, under different bump sites. The
 tracker lies between its macros and the MACs, loop control and egress lie
 under the notch, and the APB registers and the clock unit near the south
 pins. Macros are placed only in R0, MY, MX or R180, with their west-edge
-pins facing a channel of at least 5 um.
+pins facing a channel of at least 5 um. Each macro's lower edge lies on a
+row that puts its signal pins on the M4 tracks, which the router needs for
+planar access, and macros stacked one above the other are at least 1 um
+apart.
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, which
-are the block's supply pins. Extra M5 straps cross every macro's M4 supply
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps,
+which are the block's supply pins. Extra M5 straps cross every macro's M4 supply
 pins. The early drop run with the macro powers alone (1.5 mW per 64 x 21
 and 2.5 mW per larger macro), fed at points across 16 um pads on a 50 um
 pitch per rail, gives 1.17% on VDD and 2.05% on VSS against the limit of 3%.

@@ -52,8 +52,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The die is the bounding box of the L, and the core sits 2.16 um (eight
 # rows) inside it.  Size derivation: runs/floorplan_size.rst.
-export DIE_AREA  ?= 0 0 225.504 225.45
-export CORE_AREA ?= 2.16 2.16 223.344 223.29
+export DIE_AREA  ?= 0 0 224.532 224.64
+export CORE_AREA ?= 2.16 2.16 222.372 222.48
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -67,6 +67,7 @@ export NOTCH_HEIGHT_FRACTION = 0.45
 export MACRO_CHANNEL_MIN     = 5.0
 export MACRO_GROUP_GAP       = 14.0
 export ROW_MIN_LENGTH        = 14.0
+export MACRO_STACK_GAP       = 1.08
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -108,11 +109,29 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export EARLY_BRANCH_CELLS = *u_clock_reset/u_div_*
 
 # Mean insertion delay at the slow corner, in ps, with placement
-# parasitics.  The specification asks for 350 and 420 ps within 5%.  The
-# means are set about 50 ps apart inside that band, because at 70 ps apart
-# the spread of the trees put 300 crossing registers over the 80 ps skew
-# limit.  Global routing adds 10 to 12 ps, which the targets leave room for.
-export CLOCK_LATENCY_TARGETS = clk_dfe 352 clk_trk 402 clk_io 398
+# parasitics.  The specification asks for 350 ps on clk_dfe and 420 ps on
+# clk_trk and clk_io, each within 5%, with extracted parasitics.  On the
+# routed database of run 10 the placement estimate read 29.6, 29.3 and
+# 22.6 ps more than extraction on the three trees (runs/clock_tree.rst),
+# so the targets here are the extracted aims 360, 406 and 406 ps plus
+# those offsets.  clk_dfe sits near the top of its band and the divided
+# clocks near the bottom of theirs, 46 ps apart, so that crossing pairs
+# keep inside the 80 ps skew limit.  pclk is asynchronous in func, so its
+# insertion is free there; in shift its registers share scan_clk with the
+# rest, and the APB outputs are timed against scan_clk's mean.  Its tree
+# is therefore brought to clk_dfe's, about 360 ps extracted (run 10 left it at
+# 97 ps; on this small tree the placement estimate reads only 2.6 ps high).
+export CLOCK_LATENCY_TARGETS = clk_dfe 389 clk_trk 435 clk_io 429 pclk 365
+# Register groups on one clock net more than this many ps later than
+# their tree's mean get the largest leaf driver, and groups more than
+# this much earlier get delay buffers of their own
+export CLOCK_LATE_GROUP  = 25
+export CLOCK_EARLY_GROUP = 25
+# Tree buffers above the leaves drive at most this many buffers
+export CLOCK_STAR_FANOUT = 9
+# Clock drivers whose register loads see more slew than this at the slow
+# corner are upsized or split (the limit is 60 ps at TT)
+export CLOCK_SLEW_SLOW   = 65
 export CLOCK_DELAY_CELL      = BUFx4_ASAP7_75t_SL
 export CLOCK_ROOT_SIZES      = BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL \
                                BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
@@ -124,6 +143,12 @@ export ULBF_SDC = $(ULBF_ROOT)/constraints/flow.sdc
 
 export HOLD_SLACK_MARGIN = 10
 
+# Repair on the routed database (make eco), in ps and as a fraction of
+# the limit for slew and capacitance
+export ECO_HOLD_MARGIN  = 5
+export ECO_SETUP_MARGIN = 10
+export ECO_SLEW_MARGIN  = 5
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -132,12 +157,6 @@ export HOLD_SLACK_MARGIN = 10
 # corner with its own divided-clock latency
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report

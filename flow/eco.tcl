@@ -1,19 +1,84 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed database, one corner at a time
+# eco.tcl : timing repair in one mode, at global route or after routing
 # ============================================================================
 
-# Setup is repaired with the slow corner's divided-clock latency and hold
-# with the fast corner's, on extracted parasitics.  Only new and resized
-# cells move in legalization, and only the nets whose pins changed are
-# routed again.
+# Each session repairs one mode on one database:
+#   ULBF_ECO_MODE = func   the flow's constraints (both modes' clocks, test
+#                          inputs free): slew and capacitance, setup with
+#                          the slow corner's divided-clock latency, hold
+#                          with the fast corner's
+#   ULBF_ECO_MODE = shift  the shift-mode constraints (scan_clk on every
+#                          register through the four clock muxes): hold
+# On the global-routed database (make grt-repair) parasitics come from the
+# global route.  On the detail-routed one (make eco) they come from
+# extraction, and the nets whose pins changed are routed again.  Only new
+# and resized cells go through legalization.
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+load_design $::env(ULBF_ECO_IN) $::env(ULBF_ECO_SDC)
+set mode $::env(ULBF_ECO_MODE)
+if {$mode ni {func shift}} {
+  utl::error FLW 970 "ULBF_ECO_MODE must be func or shift, not $mode"
+}
 source [file join [file dirname [info script]] clock_latency.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc detail_routed {block} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set routed [detail_routed $block]
+if {!$routed && ![grt::have_routes]} {
+  utl::error FLW 974 "$::env(ULBF_ECO_IN) has neither a global nor a detailed route"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extraction reaches the timer only through a SPEF file, read for each
+# corner.  The resizer estimates the nets that it creates itself.
+proc read_parasitics {name} {
+  if {!$::routed} {
+    estimate_parasitics -global_routing
+    return
+  }
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_mode {mode label} {
+  puts "eco $mode $label"
+  if {$mode eq "func"} {
+    use_source_latency slow
+    report_worst_slack -max
+    report_tns
+    use_source_latency fast
+    report_worst_slack -min
+    unset_clock_latency -source [get_clocks {clk_trk clk_io}]
+  } else {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -min
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+read_parasitics [file rootname $::env(ULBF_ECO_OUT)]_before
+report_mode $mode before
 
 # ----------------------------------------------------------------------------
 # Cells and pins before the repair
@@ -41,22 +106,46 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
+# The kit's filler and decap cells are of class CORE, which remove_fillers
+# leaves in place, so they are removed by name and placed again after
+if {$routed} {
+  set fillers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+      incr fillers
+    }
+  }
+  utl::info FLW 973 "eco $mode: $fillers filler cells removed"
+}
 global_route -start_incremental
 
-use_source_latency slow
-report_worst_slack -max
-repair_timing_helper -setup
+# The hold margin here is the sign-off's own (zero) plus the ECO margin;
+# setup keeps the ECO margin too, so that a hold buffer in one mode does
+# not take the other mode's setup below it.
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 
-use_source_latency fast
-report_worst_slack -min
-repair_timing_helper -hold
-unset_clock_latency -source [get_clocks {clk_trk clk_io}]
+if {$mode eq "func"} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+  use_source_latency slow
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
+
+  use_source_latency fast
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -allow_setup_violations -max_buffer_percent 5
+  unset_clock_latency -source [get_clocks {clk_trk clk_io}]
+} else {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent 5
+}
 
 # ----------------------------------------------------------------------------
 # Legalize new and resized cells, reroute changed nets
 # ----------------------------------------------------------------------------
 
+global_connect
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -72,7 +161,7 @@ foreach name $locked {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: $changed new or resized cells"
+utl::info FLW 971 "eco $mode: $changed new or resized cells"
 
 set reroute {}
 foreach inst [$block getInsts] {
@@ -80,7 +169,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set reroute [$net getName] $net
       }
     }
@@ -103,11 +192,31 @@ dict for {name net} $reroute {
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+utl::info FLW 972 "eco $mode: $rerouted nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-filler_placement $::env(FILL_CELLS)
+if {$routed} {
+  # The detailed router takes the flow's own arguments
+  set route_args ""
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  if {$rerouted > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ULBF_ECO_OUT)]_drc.rpt \
+      -verbose 1 {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
+check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+read_parasitics [file rootname $::env(ULBF_ECO_OUT)]
+report_mode $mode after
+orfs_write_db $::env(RESULTS_DIR)/$::env(ULBF_ECO_OUT)

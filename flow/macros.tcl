@@ -76,15 +76,80 @@ set weight_height [um [$weight_master getHeight]]
 set delay_width   [um [$delay_master getWidth]]
 set delay_height  [um [$delay_master getHeight]]
 
-# Place one macro with its lower-left corner at (x, y) and lock it.  Macro
-# widths are not whole sites, so positions stay on the manufacturing grid
-# only, and neighbours abut exactly.
+# ----------------------------------------------------------------------------
+# Macro rows on the M4 tracks
+# ----------------------------------------------------------------------------
+
+# The fakeram signal pins are small squares on M4.  Off the M4 tracks the
+# router finds no planar access to them and reaches them only by vias from
+# M5 (DRT-0255, and about 1,100 violations at the macro edges in the first
+# routed run).  Each macro's lower edge therefore goes down to the nearest
+# row that puts its signal pins' centres on the M4 tracks, as the track
+# grid of the floorplan gives them.  Rows and the orientations used here
+# (R0, MY) leave the pins' heights unchanged.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+if {$m4_grid eq "NULL"} {
+  utl::error FLW 922 "no M4 track grid in the floorplan"
+}
+set m4_tracks [lsort -integer -unique [$m4_grid getGridY]]
+set ::m4_origin [lindex $m4_tracks 0]
+set ::m4_step   [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+foreach a [lrange $m4_tracks 0 end-1] b [lrange $m4_tracks 1 end] {
+  if {$b - $a != $::m4_step} {
+    utl::error FLW 923 "M4 tracks are not evenly spaced ($a, $b)"
+  }
+}
+
+# Height of the signal pins' centres above the master's lower edge, which
+# must be the same modulo the track step for every signal pin
+proc pin_offset {master} {
+  set offset ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set rest [expr {$centre % $::m4_step}]
+        if {$offset eq ""} {
+          set offset $rest
+        } elseif {$rest != $offset} {
+          utl::error FLW 924 "[$master getName]: signal pins lie on different M4 phases"
+        }
+      }
+    }
+  }
+  if {$offset eq ""} {
+    utl::error FLW 925 "[$master getName]: no signal pin on M4"
+  }
+  return $offset
+}
+
+# Lowest track row at or below y (dbu) for the master
+proc track_row {master y} {
+  set rest [expr {($y + [pin_offset $master] - $::m4_origin) % $::m4_step}]
+  return [expr {$y - $rest}]
+}
+
+# Place one macro with its lower-left corner at x and at the track row at or
+# below y, and lock it.  Macro widths are not whole sites, so positions stay
+# on the manufacturing grid only, and side-by-side neighbours abut exactly.
 proc put_macro {inst x y orient} {
-  set x [expr {[dbu $x] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set y [expr {[dbu $y] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {[dbu $x] / double($dbu_per_um)}]
+  set y [expr {[track_row [$inst getMaster] [dbu $y]] / double($dbu_per_um)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus LOCKED
 }
+
+# Macros stacked one above the other keep this gap, which takes the M4
+# spacing rule between their pins and the tracks that the pin columns need.
+# The 2 um row halo keeps cells out of it.
+set stack_gap $::env(MACRO_STACK_GAP)
 
 # Keep cells out of a channel too narrow for rows of the minimum length
 proc block_channel {x0 y0 x1 y1} {
@@ -166,7 +231,7 @@ foreach beam [lrange $beams 0 1] {
     set product_y $row_bottom
   }
   put_macro $product [expr {$core_x0 + 2 * $delay_width + $west_channel}] $product_y MY
-  set row_top $row_bottom
+  set row_top [expr {$row_bottom - $stack_gap}]
 }
 set west_east [expr {$core_x0 + 3 * $delay_width + $west_channel}]
 
@@ -193,9 +258,40 @@ set column_x  [expr {$west_east + $mac_width}]
 foreach beam $beams {
   set centre [expr {$west_top - ($beam + 0.5) * $stripe_height}]
   lassign [dict get $weights $beam] bank0 bank1
-  put_macro $bank0 $column_x $centre R0
-  put_macro $bank1 $column_x [expr {$centre - $weight_height}] R0
+  put_macro $bank0 $column_x [expr {$centre + $stack_gap / 2}] R0
+  put_macro $bank1 $column_x [expr {$centre - $stack_gap / 2 - $weight_height}] R0
 }
 
 utl::info FLW 921 [format "macros: north channels %.2f um, west channel %.2f um, MAC stripes %.2f x %.2f um, weight column at x %.2f um" \
   $north_channel $west_channel $mac_width $stripe_height $column_x]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Every macro on a track row, and no two macros closer than the stack gap
+# where they overlap in x
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set y [lindex [$inst getLocation] 1]
+    if {[track_row [$inst getMaster] $y] != $y} {
+      utl::error FLW 926 "[$inst getName] is off the M4 track rows"
+    }
+    lappend macros $inst
+  }
+}
+foreach a $macros {
+  set ba [$a getBBox]
+  foreach b $macros {
+    set bb [$b getBBox]
+    if {$a eq $b || [$ba xMax] <= [$bb xMin] || [$bb xMax] <= [$ba xMin]
+        || [$bb yMin] < [$ba yMax]} {
+      continue
+    }
+    if {[$bb yMin] - [$ba yMax] < [dbu $stack_gap] - $::m4_step} {
+      utl::error FLW 927 "[$b getName] stands [um [expr {[$bb yMin] - [$ba yMax]}]] um above [$a getName]"
+    }
+  }
+}
+utl::info FLW 928 "[llength $macros] macros on the M4 track rows, stacks at least [format %.3f [expr {$stack_gap - [um $::m4_step]}]] um apart"

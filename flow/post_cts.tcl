@@ -242,21 +242,58 @@ set delay_cell [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 
 # Balance within each tree comes first, so that the root delays count it.
 # The tree builder stops its H-tree at 15 sinks a region, so some of its
-# buffers drive a star of up to 26 leaves (97 fF); those leaves came 60 ps
-# late.  Some gated registers hang straight on a buffer near the clock
-# gate and came 70 ps early.  Star buffers get the largest size, each group
-# of registers on one clock net that is more than 35 ps late gets it for
-# its leaf too, and each group more than 25 ps early gets buffers of its own
-# in front of it.
+# buffers drive a star of up to 26 leaves (97 fF).  In run 10 such a star
+# had a 62 ps output slew at the slow corner, each of its leaves took
+# 82 ps instead of about 35, and those registers came 60 ps after the rest
+# of clk_trk; upsizing the star and its leaves had only added input load.
+# A star is therefore split: its leaves are sorted by position and taken
+# in groups of at most CLOCK_STAR_FANOUT, and each group after the first
+# gets a copy of the star buffer, fed from the star's own input and placed
+# at the group's centre, so that the number of levels stays the same.
+# Some gated registers hang straight on a buffer near the clock gate and
+# came 70 ps early; each group of registers on one clock net that is more
+# than CLOCK_EARLY_GROUP early gets buffers of its own in front of it, and
+# each one more than CLOCK_LATE_GROUP late gets the largest leaf driver.
 set largest [[ord::get_db] findMaster [lindex $::env(CLOCK_ROOT_SIZES) end]]
 set upsized 0
+set copies  0
+set stars {}
 foreach inst [$block getInsts] {
   if {[string match "clkbuf_*" [$inst getName]] && ![string match "clkbuf_leaf_*" [$inst getName]]
-      && [llength [[output_net $inst] getITerms]] > 9} {
-    $inst swapMaster $largest
-    incr upsized
+      && [llength [[output_net $inst] getITerms]] > $::env(CLOCK_STAR_FANOUT) + 1} {
+    lappend stars $inst
   }
 }
+foreach star $stars {
+  set loads {}
+  foreach iterm [[output_net $star] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set groups [expr {int(ceil([llength $loads] / double($::env(CLOCK_STAR_FANOUT))))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  # Order along the star's longer side, so that each group is compact
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set input [[$star findITerm A] getNet]
+  for {set g 1} {$g < $groups} {incr g} {
+    set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    if {![llength $group]} {
+      continue
+    }
+    set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    insert_clock_buffer $block [$star getMaster] $input [lmap load $group {lindex $load 2}] \
+      "clock_star_$copies" $cx $cy
+    incr copies
+  }
+}
+utl::info FLW 959 "[llength $stars] star buffers split with $copies copies"
 estimate_parasitics -placement
 
 proc register_groups {clock} {
@@ -286,7 +323,7 @@ foreach {clock target} $::env(CLOCK_LATENCY_TARGETS) {
   dict for {net members} [register_groups $clock] {
     set times [lmap member $members {lindex $member 1}]
     set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$group_mean - $mean > 35.0} {
+    if {$group_mean - $mean > $::env(CLOCK_LATE_GROUP)} {
       set driver [net_driver [$block findNet $net]]
       if {$driver ne "NULL" && [is_clock_buffer [$driver getMaster]]} {
         $driver swapMaster $largest
@@ -295,7 +332,7 @@ foreach {clock target} $::env(CLOCK_LATENCY_TARGETS) {
       continue
     }
     set count [expr {int(round(($mean - $group_mean) / 18.0))}]
-    if {$mean - $group_mean <= 25.0 || $count < 1} {
+    if {$mean - $group_mean <= $::env(CLOCK_EARLY_GROUP) || $count < 1} {
       continue
     }
     set loads [lmap member $members {lindex $member 0}]
@@ -307,18 +344,100 @@ foreach {clock target} $::env(CLOCK_LATENCY_TARGETS) {
     }
   }
 }
-utl::info FLW 956 "$upsized star buffers upsized, $balanced balance buffers"
+utl::info FLW 956 "$upsized late leaf drivers upsized, $balanced balance buffers"
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The specification's clock slew limit is 60 ps at TT.  The first routed
+# run read 62.3 ps at one register clock pin.  Any clock buffer whose
+# loads see more than CLOCK_SLEW_SLOW at the slow corner here takes the
+# largest size, and if it has that already, the western half of its loads
+# moves to a second buffer of that size beside them; up to three rounds.
+proc clock_pin_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc slow_clock_drivers {limit} {
+  sta::worst_slack_cmd max
+  set drivers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [clock_pin_slew $pin]
+    if {$slew > $limit} {
+      set inst  [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "NULL" && [is_clock_buffer [$driver getMaster]]} {
+        dict set drivers [$driver getName] $driver
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+set limit $::env(CLOCK_SLEW_SLOW)
+set resized 0
+set split   0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [slow_clock_drivers $limit]
+  if {![llength $drivers]} {
+    break
+  }
+  foreach driver $drivers {
+    if {[$driver getMaster] ne $largest} {
+      $driver swapMaster $largest
+      incr resized
+      continue
+    }
+    set net   [output_net $driver]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $iterm]
+      }
+    }
+    set loads [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
+    set half [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    if {[llength $half]} {
+      lassign [[[lindex $half 0] getInst] getLocation] x y
+      insert_clock_buffer $block $largest [[$driver findITerm A] getNet] $half "clock_split_$split" $x $y
+      incr split
+    }
+  }
+  estimate_parasitics -placement
+}
+estimate_parasitics -placement
+set left [llength [slow_clock_drivers $limit]]
+utl::info FLW 958 "$resized clock drivers upsized and $split split for slew, $left still over [format %.0f $::env(CLOCK_SLEW_SLOW)] ps at the slow corner"
 
 # Small buffers are added one at a time between a mux and its root driver
 # while a whole step still fits under the clock's target
 
+# The root of each clock's tree is named after its mux: clk_dfe's is
+# clock_root_dfe, pclk's clock_root_pclk.
+proc tree_name {clock} {
+  return [regsub {^clk_} $clock {}]
+}
+
 foreach {clock target} $::env(CLOCK_LATENCY_TARGETS) {
-  set tree  [string range $clock 4 end]
+  set tree  [tree_name $clock]
   set root  [$block findInst "clock_root_$tree"]
+  if {$root eq "NULL"} {
+    utl::error FLW 957 "no root driver clock_root_$tree for $clock"
+  }
   set mean  [mean_latency $clock]
   set step  15.0
   set added 0
-  while {$target - $mean > $step && $step > 0 && $added < 20} {
+  while {$target - $mean > $step && $step > 0 && $added < 40} {
     set input [$root findITerm A]
     lassign [$root getLocation] x y
     insert_clock_buffer $block $delay_cell [$input getNet] [list $input] \
@@ -347,6 +466,13 @@ foreach {clock target} $::env(CLOCK_LATENCY_TARGETS) {
   utl::info FLW 954 [format "%s: %d root delay buffers, root %s, mean insertion %.1f ps (target %.0f)" \
     $clock $added [$best_master getName] $mean $target]
 }
+
+# ----------------------------------------------------------------------------
+# Scan-clock delay cells
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_delay.tcl]
+match_scan_delay
 
 detailed_placement
 estimate_parasitics -placement

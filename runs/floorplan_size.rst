@@ -67,3 +67,20 @@ The growth model leaves out setup repair after the tree and at routing,
 which added 8 to 24% of cell area on other ASAP7 blocks.  Placed slack is
 within 10 ps of zero here, so little is expected, but the routed figure
 must be checked against the 53 to 55% band once the design is routed.
+
+Outline at RTL freeze
+---------------------
+
+At RTL freeze the outline became one of the specification's limits: a die
+of 49,700 to 50,600 um², from 54% of the L with the frozen netlist's tree
+and hold buffers.  Run 10 routed on the box above (50,840 um²), outside
+that range, at a routed utilization of 53.72% (21,364 um² of cells, taps
+and macros in an L of 39,769 um²).
+
+The die of run 11 is 224.532 x 224.64 um (4,158 sites by 832 rows), or
+50,439 um².  With the same margins and notch fractions its L is 39,449
+um² (the core rectangle of 48,517 um² less the 9,068 um² keep-out), so
+run 10's cells would fill 54.16% of it.  That leaves about 0.8 points,
+some 330 um², for the cells that the shift-mode hold repair and the ECO
+add before the 55% bound.  The notch, the pin edges and the pin order are
+unchanged; the north macro row still needs only 115.4 um of the arm.

@@ -107,3 +107,12 @@ max = 81.4
 [[goal]]
 figure = "bench_update_latency_samples"
 max = 64
+
+# Outline from 54% utilization of the L-shaped core, set at RTL freeze from
+# the frozen netlist with its tree and hold buffers (21,358 um2 of cells,
+# taps and macros): a die of about 224.9 x 224.9 um.  The bounds allow the
+# routed utilization to fall between about 54% and 55%.
+[[goal]]
+figure = "die_area_um2"
+min = 49700
+max = 50600

@@ -2138,6 +2138,121 @@ module ulbf_tb;
   endtask
 
   // ==========================================================================
+  // Unit boundaries, RTL only
+  // ==========================================================================
+
+  // These assertions read signals inside the design. Sign-off builds the
+  // bench on the RTL, the netlists and the mutants with the same defines,
+  // gives the netlists and mutants a flat top, and rejects any reference into
+  // dut, so the section is compiled only when ULBF_UNIT_CHECKS is defined for
+  // a build on the RTL.
+`ifdef ULBF_UNIT_CHECKS
+
+  localparam logic [3:0] DONE_PHASE = 4'(MAC_DONE_PHASE);
+  localparam logic [3:0] LAST_PHASE = 4'(FRAME_CYCLES - 1);
+
+  // A domain is checked from its first functional reset on. Shift mode
+  // leaves the divided clocks undefined until the next reset.
+  bit dfe_checking = 1'b0;
+  bit trk_checking = 1'b0;
+
+  always @(negedge dut.dfe_clock) begin
+    if (test_mode) begin
+      dfe_checking <= 1'b0;
+    end else if (!rst_n && dut.dfe_reset) begin
+      dfe_checking <= 1'b1;
+    end
+  end
+
+  always @(negedge dut.trk_clock) begin
+    if (test_mode) begin
+      trk_checking <= 1'b0;
+    end else if (!rst_n && dut.trk_reset) begin
+      trk_checking <= 1'b1;
+    end
+  end
+
+  // clk_dfe state one cycle back
+  logic                dfe_reset_before   = 1'b1;
+  logic [3:0]          phase_before       = '0;
+  logic [NB-1:0][31:0] mac_before         = '0;
+  logic                toggle_before      = 1'b0;
+  logic [3*NB+1:0]     flags_before       = '0;
+  logic                acknowledge_before = 1'b0;
+  logic [32:0]         response_before    = '0;
+  logic [NB-1:0]       computed_before    = '0;
+
+  logic [NB-1:0]       computes;
+  logic [3*NB+1:0]     flags;
+  logic [32:0]         response;
+
+  assign computes = {NB{dut.seq_valid}} & (dut.seq_run | dut.seq_flush);
+  assign flags    = {dut.out_first, dut.out_long, dut.out_run, dut.out_start, dut.out_flush};
+  assign response = {dut.u_apb_regs.u_config.response_error, dut.u_apb_regs.u_config.response_data};
+
+  always @(negedge dut.dfe_clock) begin
+    if (dfe_checking && !dfe_reset_before) begin
+
+      // MAC output: loads at the end of MAC_DONE_PHASE and holds a frame
+      for (int b = 0; b < NB; b++) begin
+        mac_sample_held: assert (phase_before == DONE_PHASE || dut.mac_sample[b] == mac_before[b])
+          else fail($sformatf("beam %0d: mac_sample changed at the end of phase %0d", b, phase_before));
+      end
+
+      // Sequencer out_* flags change only with out_toggle
+      out_flags_held: assert (dut.out_toggle != toggle_before || flags == flags_before)
+        else fail("out_* flags changed while out_toggle held");
+
+      // Handshake response held while the acknowledge is up
+      response_held: assert (!acknowledge_before || !dut.u_apb_regs.u_config.acknowledge
+                             || response == response_before)
+        else fail("configuration response changed while the acknowledge was up");
+    end
+
+    dfe_reset_before   <= dut.dfe_reset;
+    phase_before       <= dut.seq_phase;
+    mac_before         <= dut.mac_sample;
+    toggle_before      <= dut.out_toggle;
+    flags_before       <= flags;
+    acknowledge_before <= dut.u_apb_regs.u_config.acknowledge;
+    response_before    <= response;
+    if (dut.dfe_reset) begin
+      computed_before <= '0;
+    end else if (dut.seq_phase == LAST_PHASE) begin
+      computed_before <= computes;
+    end
+  end
+
+  // MAC clock gate open only for a sample of the current or previous frame
+  for (genvar b = 0; b < NB; b++) begin : g_mac_gate
+    always @(negedge dut.dfe_clock) begin
+      if (dfe_checking && !dut.dfe_reset) begin
+        mac_gate_closed: assert (!dut.g_beam[b].u_mac.gate_enable || computes[b] || computed_before[b])
+          else fail($sformatf("beam %0d: MAC clock gate open in a frame that the beam does not compute", b));
+      end
+    end
+  end
+
+  // Delay line accessed only for a sample of its own beam
+  logic [NB-1:0][1:0] delay_enable;
+
+  assign delay_enable = dut.u_tracker.u_correlator.delay_enable;
+
+  always @(negedge dut.trk_clock) begin
+    if (trk_checking && !dut.trk_reset) begin
+      for (int b = 0; b < NB; b++) begin
+        delay_line_access: assert (delay_enable[b] == 2'b00
+                                   || (dut.u_tracker.u_correlator.sample_valid
+                                       && dut.u_tracker.u_correlator.sample_beam == 2'(b)
+                                       && delay_enable[b] != 2'b11))
+          else fail($sformatf("beam %0d: delay line accessed without a sample of the beam", b));
+      end
+    end
+  end
+
+`endif
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 

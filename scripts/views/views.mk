@@ -1,0 +1,37 @@
+# ============================================================================
+# views.mk : hand-off LEF pins against the interface
+# ============================================================================
+
+VIEWS_DIR       := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+VIEWS_LEF       ?= $(CURDIR)/build/views/ulbf.lef
+VIEWS_INTERFACE ?= $(CURDIR)/doc/interface.rst
+VIEWS_PINS      ?= $(CURDIR)/doc/integration.rst
+VIEWS_FAULTS    := $(CURDIR)/build/views-check
+
+.PHONY: views-check views-check-fault
+
+# Ports come from the interface specification, and edges, order and the
+# notch from the integration notes, which hold the pin table
+views-check:
+	python3 $(VIEWS_DIR)/lef_pins.py --lef $(VIEWS_LEF) \
+	  --interface $(VIEWS_INTERFACE) --pins $(VIEWS_PINS)
+
+# Each case spoils a copy of the LEF or of one document and names the check
+# that must then fail.  A case that passes, or that leaves that check
+# passing or not run, fails this target.
+views-check-fault:
+	@python3 $(VIEWS_DIR)/lef_faults.py --lef $(VIEWS_LEF) \
+	  --interface $(VIEWS_INTERFACE) --pins $(VIEWS_PINS) --out $(VIEWS_FAULTS)
+	@test -s $(VIEWS_FAULTS)/cases.tsv || { echo "FAIL no cases in $(VIEWS_FAULTS)" ; exit 1 ; }
+	@status=0 ; \
+	while IFS='	' read -r name lef interface pins expect ; do \
+	  log=$(VIEWS_FAULTS)/$$name.log ; \
+	  python3 $(VIEWS_DIR)/lef_pins.py --lef $$lef --interface $$interface --pins $$pins > $$log 2>&1 ; \
+	  code=$$? ; \
+	  if [ $$code -ne 1 ] || ! grep "^FAIL $$expect " $$log | grep -qv " not run," ; then \
+	    echo "FAIL $$name: exit $$code, $$expect not rejected" ; status=1 ; \
+	  else \
+	    echo "done $$name: $$(grep '^FAIL' $$log | awk '{print $$2}' | tr '\n' ' ')failed" ; \
+	  fi ; \
+	  grep "^FAIL $$expect " $$log | sed "s/^/  /" ; \
+	done < $(VIEWS_FAULTS)/cases.tsv ; exit $$status
