@@ -261,7 +261,8 @@ check-routed:
 # the bad input that it must reject
 OWN_CHECKS = model-test cases-check fourstate fourstate-fault check-routed \
              scan-shift scan-shift-fault clock-check slvt-share utilization clocks-fault \
-             crossings crossings-fault views-check views-check-fault
+             crossings crossings-fault views-check views-check-fault \
+             fourstate-netlist fourstate-netlist-fault
 
 # From a clean checkout: the flow to GDS, the views, sign-off in full and
 # the own checks.  Every part runs even after an earlier one has failed,
