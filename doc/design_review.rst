@@ -41,7 +41,7 @@ R3   high     A disabled beam's clock gate stops weight    Weight banks on the f
 R4   high     Long-prefix symbols look like late marks and ant_tuser[1], products of the first 64       bench run long_prefix         pass
               give a 65-sample plateau in the correlation. prefix samples left out, tlast after 548 or
                                                            580 beats (4.1, 4.5, 4.7).
-R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups under different bump sites, early drop run; signoff ir    pass
+R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups under different bump sites, early drop run; signoff ir    open
               about 6% drop with one feed point a bump.    feed points across each pad, straps sized
                                                            from an early drop run.
 R6   high     A div_sync register on an ordinary leaf sees div_sync register and divider on one early   skew script; signoff clocks   open
@@ -99,18 +99,31 @@ S8   medium   The discriminator's own noise, about 0.85    None yet. Choosing th
 3. Status on the routed design
 ==============================
 
-The first routed run (run 10 in runs/) was checked by ``signoff run`` in
+The first routed run (run 10 in runs/) and the second (run 11, on the
+outline of the specification's limit) were checked by ``signoff run`` in
 full and by the project's own scripts.  R1 is covered by the four-state
-alignment run and by the crossing table, whose clk_trk and clk_io rows are
-timed in one clk_dfe period and are positive in mode func at both
-corners.  R12 passes the floorplan check and signoff's macros check, and
-R13 reads 53.72% on the routed L core.  R11 is confirmed as a miss: in
-shift mode hold fails from the clk_dfe tree into the divided trees (-68.3
-ps at SS and -18.4 ps at FF on signoff's worst endpoints), because the
-matched delay on the muxes' test inputs does not make up for the later
-divided trees.  R6 is open because the skew script fails on the trees'
-mean insertion and clk_trk's spread, although the divider and div_sync
-registers arrive together on their early branch.  R5 passes: with each
-rail fed at points across its 16 um pads (50 um sites, power.sources),
-signoff's drop analysis at SS reads 2.82% against the 3% limit.
+alignment runs, on the RTL and on run 10's and run 11's routed netlists,
+and by the crossing table, whose clk_trk and clk_io rows are timed in one
+clk_dfe period and are positive in both modes at both corners on run 11.
+R12 passes the floorplan check and signoff's macros check, and R13 reads
+54.03% on run 11's routed L core.
 
+R11 was a miss on run 10: in shift mode hold failed from the clk_dfe tree
+into the divided trees (-68.3 ps at SS on 618 endpoints), because the two
+HB4 cells on the muxes' test inputs were about 108 ps slower at SS than the
+divider path.  Run 11 gives those cells the thresholds that match the
+divider path at both corners (within 3.3 ps at SS and 6.9 ps at FF), and
+repairs shift-mode hold at global route with the shift constraints.  On
+run 11 every shift-mode crossing between the trees is positive, and one
+endpoint still misses hold in shift at FF (-4.9 ps, from scan_in[1]), so
+R11 stays open with that figure.
+
+R6 stays open because the skew script fails on clk_dfe's mean insertion
+(370.9 ps, 3.4 ps over its band), although the divider and div_sync
+registers arrive together on their early branch (42 to 46 ps) and every
+skew figure passes on run 11 (22.3, 75.5 and 33.9 ps in the domains, -64.7
+ps at crossing pairs).
+
+R5 passed on run 10 (2.82%) and is open again on run 11: the M7 straps that
+replaced the grid's M5-to-M8 via stacks, which broke the deck's M6 width
+and V7 enclosure rules, bring the drop on VDD to 3.39% at a weight macro.

@@ -40,6 +40,23 @@ neighbours' clk_dfe. The block's insertion delay is 350 ps to its clk_dfe
 registers and 420 ps to its clk_trk and clk_io registers, at the slow corner,
 to match the neighbours. clk_trk and clk_io are made inside the block.
 
+The following table gives the mean insertion reached on run 11 at the slow
+corner with extracted parasitics. The fast corner was not measured with
+extraction in this run; at global route it read 253, 285 and 278 ps.
+
+========  ==========  ===================  =======================
+clock     target      band (5%)            reached
+========  ==========  ===================  =======================
+clk_dfe   350 ps      332.5 to 367.5 ps    370.9 ps
+clk_trk   420 ps      399.0 to 441.0 ps    407.4 ps
+clk_io    420 ps      399.0 to 441.0 ps    404.3 ps
+pclk      none        none                 369.9 ps (global route)
+========  ==========  ===================  =======================
+
+clk_dfe's mean lies 3.4 ps over its band, which the chip's tree must
+allow for. pclk's tree is brought near clk_dfe's insertion, so that in
+shift mode the APB outputs leave with the other registers.
+
 Every reset by ``rst_n`` needs one ``div_sync`` pulse, timed as in section 3.3
 of the block specification, and the neighbours' dividers must load on the same
 rule, so that all clk_io rise on the same clk_dfe edge (interface
@@ -63,3 +80,12 @@ After shift mode, ``rst_n`` must be pulsed with ``div_sync`` as at power-up.
 session with one corner loaded), the final netlist, SPEF per corner and the
 SDC of both modes. Figures that rest on the fakeram macros, whose Liberty is
 typical only, are estimates.
+
+5. Power
+========
+
+On the sustained workload at SS the block draws 120.0 mW, 91.2 mW of it in
+the macros, whose power comes from the specification and is an estimate.
+With each rail fed at points across 16 um pads on a 50 um pitch, the
+static drop at SS is 3.39% on VDD (21.4 mV) at a weight macro, over the
+block's 3% limit; this is open.

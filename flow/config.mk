@@ -144,8 +144,10 @@ export ULBF_SDC = $(ULBF_ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Repair on the routed database (make eco), in ps and as a fraction of
-# the limit for slew and capacitance
-export ECO_HOLD_MARGIN  = 5
+# the limit for slew and capacitance.  On run 10 the ECO's extracted hold
+# read within 0.3 ps of sign-off's, so the hold margin is small; any cell
+# that the ECO adds costs a full detailed route here (runs/run11.rst).
+export ECO_HOLD_MARGIN  = 1
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN  = 5
 

@@ -27,6 +27,8 @@ run  netlist             box (um)    stage       WNS          TNS         hold W
 8    final RTL, 4 beams  225.504     detail rt.  n/a          n/a         n/a       n/a       n/a     stopped, DRT-0255
 9    final RTL, 4 beams  225.504     detail rt.  n/a          n/a         n/a       n/a       1132    stopped
 10   final RTL, 4 beams  225.504     sign-off    +51.4 ps     0           -206.8 ps n/a       2+368   53.72%
+11   final RTL, 4 beams  224.532     global rt.  +0.5 ps      0           +10.0 ps  0         n/a     n/a
+11   final RTL, 4 beams  224.532     sign-off    +19.5 ps     0           -4.9 ps   n/a       0+0     54.03%
 ===  ==================  ==========  ==========  ===========  ==========  ========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
@@ -100,3 +102,14 @@ unless the check rejects it for the reason that its ``# expect:`` line
 names.  On run 3 all four were rejected.
 
 placed.png shows run 5.
+
+Run 11 synthesizes the frozen RTL again and takes it to GDS on the outline
+of the specification's limit (224.532 x 224.64 um), with the macros on the
+M4 track rows, M7 straps in the grid, new tree steps and a shift-mode hold
+repair at global route (run11.rst).  Its global-route row is the repair
+session's own report with both corners loaded.  Detailed routing took 50
+minutes and ended with no violation.  Sign-off in full gives SIGNOFF FAIL
+with routing, drc, clocks and electrical now passing; the one shift-mode
+hold endpoint (-4.9 ps at FF) and the VDD drop (3.39%) stay open, and its
+first run also failed on pending rows that no longer fail and on the
+record of run 10.

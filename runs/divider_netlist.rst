@@ -96,3 +96,13 @@ here. The leaves of the gated trees (MACs, tracker, loop control) are not
 checked, because their gates close when reset ends with every beam
 disabled. DIV_MISMATCH is not read, and shift mode is not run. Neither
 target is yet part of the own checks of ``make signoff``.
+
+Run 11
+------
+
+On run 11's routed netlist (the default path after ``make redo-final``)
+``make fourstate-netlist`` read::
+
+   NOTE  leaves checked: 109 clk_trk, 59 clk_io
+   NOTE  160 clk_dfe cycles checked from the first clk_io edge, 40 clk_io edges aligned, 3 pulses outside reset
+   PASS fourstate-netlist: clk_trk, clk_io and div_phase aligned to clk_dfe from div_sync for 160 clk_dfe cycles

@@ -53,5 +53,14 @@ from the fractions in the notes (123.998 um), and the pin faces at
 123.930 um are accepted within one row of 0.27 um. A pin that leaves the
 line shared by the other notch pins fails, but the whole row could move up
 by as much as 0.34 um, into the notch, without being found. The position of
-clk_dfe along the south edge, pin layers and pin sizes are not checked, and
-neither target is part of the own checks of ``make signoff`` yet.
+clk_dfe along the south edge, pin layers and pin sizes are not checked.
+Both targets are among the own checks of ``make signoff``.
+
+Run 11
+------
+
+``make views`` was run again on run 11's routed database, and ``make
+views-check`` passed all 11 checks on its LEF (224.532 x 224.640 um, 347
+signal and 2 supply pins; notch-floor pins at y = 123.660 um, which is the
+floorplan's notch rounded to whole rows, against 123.552 um from the
+fractions, within the 0.27 um allowed).

@@ -75,8 +75,9 @@ set die_height [expr {$die_y1 - $die_y0}]
 
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
-set notch_x [expr {$die_x1 - 0.40 * $die_width}]
-set notch_y [expr {$die_y1 - 0.45 * $die_height}]
+# The notch's sides lie on whole sites and rows, as the floorplan puts them
+set notch_x [expr {$die_x1 - round(0.40 * $die_width / $site_width) * $site_width}]
+set notch_y [expr {$die_y1 - round(0.45 * $die_height / $row_height) * $row_height}]
 set notch   [list $notch_x $notch_y $die_x1 $die_y1]
 set keepout [list [expr {$notch_x - ($core_x0 - $die_x0)}] [expr {$notch_y - ($core_y0 - $die_y0)}] \
                $die_x1 $die_y1]
