@@ -1,5 +1,5 @@
-Sign-off of run 10
-==================
+Sign-off of runs 10 and 11
+==========================
 
 ``signoff run signoff/ulbf.toml`` was run in full on the routed GDS and
 database of run 10, in both modes, at SS, TT and FF with extracted
@@ -85,3 +85,35 @@ Not run or not applicable
 ``levels``, ``frozen``, ``rebuilt`` and ``faults`` have nothing to judge:
 the block is flat, nothing is frozen, no view is committed, and no
 project-specific fault is listed.
+
+Run 11
+------
+
+The full run on run 11 (22 minutes, 8 jobs) gave ``SIGNOFF FAIL`` with 22
+checks passing.  routing, drc, clocks and electrical failed only on their
+run-10 rows in signoff/pending, under which nothing fails any more, and
+record on run 10's recorded slacks (runs/run11.rst has the figures).  With
+the pending list brought to run 11 (the VDD drop and one shift-mode hold
+endpoint), a second full run with ``--record`` wrote runs/signoff.csv and
+ended::
+
+   SIGNOFF OPEN ulbf (not signed off): 26 passed; open: ir, slack; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====  =====  =========  =========
+mode   check  corner     slack
+=====  =====  =========  =========
+func   setup  SS         +19.5
+func   setup  TT         +142.1
+func   setup  FF         +195.9
+func   hold   SS         +15.1
+func   hold   TT         +11.9
+func   hold   FF         +2.4
+shift  setup  SS         +803.2
+shift  hold   SS         +9.7
+shift  hold   TT         +1.3
+shift  hold   FF         -4.9
+=====  =====  =========  =========
+
+The drop on VDD is 3.39% (21.4 mV) at SS, power 120.0 mW, clock slew at TT
+59.7 ps, and gatesim passes 24 of 24 runs on both netlists.

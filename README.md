@@ -18,7 +18,8 @@ eight weight macros face their MACs in the west-centre.
 **Status: not signed off.** Run 11 takes the frozen RTL to GDS on the
 outline of the specification's limit (50,439 um2), with detailed routing
 clean (no router marker, no DRC marker) and `signoff run` made on it in
-full in both modes. Two targets are still missed: shift-mode hold at one
+full in both modes, which ends `SIGNOFF OPEN` (26 checks pass, ir and
+slack open). Two targets are still missed: shift-mode hold at one
 scan input endpoint (-4.9 ps at FF) and the static drop on VDD (3.39%
 against 3%); the own clock check also finds clk_dfe's mean insertion 3.4
 ps over its band. Each stands in [signoff/pending](signoff/pending) with
@@ -62,7 +63,7 @@ signoff's checks of those names within *signoff 11*.
 | line and branch coverage | >= 90% | 99.3% / 99.0% | coverage |
 | mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 16 of 20 | mutants |
 | size | about 105,000 synthesized cells and 107,000 placed instances at four beams (corrected plan; the first estimate of 50,000 was two times low) | 105,331 synthesized cells, 106,115 placed standard cells | signoff 11 |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF FAIL on the first run (real misses: shift hold at one endpoint, VDD drop), see runs/signoff.rst | signoff 11 |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF OPEN: 26 pass, open ir and slack (runs/signoff.rst) | signoff 11 |
 
 Figures that rest on the fakeram macros, whose Liberty is typical only, are
 estimates, and so are the power and the drop, which take the macros'
