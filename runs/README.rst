@@ -112,4 +112,5 @@ minutes and ended with no violation.  Sign-off in full gives SIGNOFF FAIL
 with routing, drc, clocks and electrical now passing; the one shift-mode
 hold endpoint (-4.9 ps at FF) and the VDD drop (3.39%) stay open, and its
 first run also failed on pending rows that no longer fail and on the
-record of run 10.
+record of run 10.  With the pending list brought to run 11, the recorded
+run ends SIGNOFF OPEN (26 pass, ir and slack open).
