@@ -124,6 +124,7 @@ registers arrive together on their early branch (42 to 46 ps) and every
 skew figure passes on run 11 (22.3, 75.5 and 33.9 ps in the domains, -64.7
 ps at crossing pairs).
 
-R5 passed on run 10 (2.82%) and is open again on run 11: the M7 straps that
-replaced the grid's M5-to-M8 via stacks, which broke the deck's M6 width
-and V7 enclosure rules, bring the drop on VDD to 3.39% at a weight macro.
+R5 passed on run 10 (2.82%) and is open again on run 11, whose grid has M7
+straps in place of the M5-to-M8 via stacks that broke the deck's M6 width
+and V7 enclosure rules: the drop on VDD is 3.39% at a weight macro, and its
+cause is not found yet.

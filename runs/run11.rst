@@ -200,11 +200,18 @@ The scan-input miss comes from the input delay, which counts from a
 reference register near the mean of scan_clk; sign-off picks it with FF
 alone, 44 ps ahead of the capture register, while the repair at global
 route had both corners loaded and read the path at +10 ps.  The drop rose
-from 2.82% in run 10, while the average fell from 2.13 to 1.67 mV: the M7
-straps now carry the current that the M5-to-M8 stacks brought straight to
-every macro-grid M5 strap, and a weight macro (5.51 um wide) sees one M7
-strap a rail.  The macro grid needs M7 straps of its own, which takes a new
-floorplan.  The pending list was brought to these figures and a second
+from 2.82% in run 10, while the average fell from 2.13 to 1.67 mV.  In
+both runs the worst nodes are the VDD pins of the weight macros at x =
+93.075 um: run 10 read 17.8 mV at beam 2's bank 0, run 11 reads 21.4 mV at
+beam 2's bank 1 and 15.6 to 16.5 mV at the next three.  The cause is not
+found yet.  The early drop run with the macro powers alone, on run 11's
+placed database, reads 1.09% on VDD and 1.75% on VSS, and two grid variants
+tried on the same database change it little: M7 straps at half the pitch
+1.07% and 1.70%, and M7 straps of 0.288 um every 2.16 um in the macro grid
+1.08% and 1.78%.  That model does not show the miss, so the next step is
+the drop map of the full run around beam 2's weight macros (pdngen removed
+no via there).
+The pending list was brought to these figures and a second
 full run with ``--record`` wrote runs/signoff.csv (runs/signoff.rst).
 
 The following table compares the two runs at sign-off.

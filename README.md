@@ -91,10 +91,11 @@ Closed:
 Open (each is also in [signoff/pending](signoff/pending),
 [doc/design_review.rst](doc/design_review.rst) or [runs/](runs/README.rst)):
 
-- Static drop on VDD 3.39% at a weight macro (run 10: 2.82%). The M7 straps
-  that cleared the grid's 368 DRC markers feed the macro grid's M5 straps
-  through M6 and one M7 strap a rail; the macro grid needs M7 straps of its
-  own, which takes a new floorplan ([runs/run11.rst](runs/run11.rst)).
+- Static drop on VDD 3.39% at a weight macro (run 10: 2.82% at the same
+  column of macros, with the via stacks that broke the DRC deck). The cause
+  is not found yet; an early drop run with the macro powers alone does not
+  show it, and two M7 strap variants changed that run little
+  ([runs/run11.rst](runs/run11.rst)).
 - Shift-mode hold at one endpoint, scan_in[1] into a loop-control scan
   flop, -4.9 ps at FF. The repair at global route ran with both corners
   loaded, whose input-delay reference differs from sign-off's at FF; it
