@@ -193,28 +193,36 @@ redo-final:
 # Repair at global route (flow/eco.tcl), one session a mode: shift with the
 # shift-mode constraints, which the flow's own repair does not see, then
 # func again with the flow's constraints, which repairs what the shift pass
-# may have cost func.  It rewrites 5_1_grt.odb ahead of detailed routing,
+# may have cost func.  Shift runs one session a corner, fast first, because
+# the scan ports' input delay refers to a register's mean clock arrival,
+# which with both corners loaded is not the one sign-off reads at FF.  It rewrites 5_1_grt.odb ahead of detailed routing,
 # keeping the global route's result as 5_1_grt_before_repair.odb.
 grt-repair:
 	cp constraints/shift.sdc $(RESULTS)/5_1_shift.sdc
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_before_repair.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=fast \
 	  ECO_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
-	  ULBF_ECO_IN=5_1_grt_before_repair.odb ULBF_ECO_SDC=5_1_shift.sdc ULBF_ECO_OUT=5_1_grt_shift.odb \
-	  RUN_LOG_NAME_STEM=5_1_grt_repair_shift > /dev/null
+	  ULBF_ECO_IN=5_1_grt_before_repair.odb ULBF_ECO_SDC=5_1_shift.sdc ULBF_ECO_OUT=5_1_grt_shift_fast.odb \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair_shift_fast > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=slow \
+	  ECO_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
+	  ULBF_ECO_IN=5_1_grt_shift_fast.odb ULBF_ECO_SDC=5_1_shift.sdc ULBF_ECO_OUT=5_1_grt_shift.odb \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair_shift_slow > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
 	  ECO_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
 	  ULBF_ECO_IN=5_1_grt_shift.odb ULBF_ECO_SDC=5_1_grt.sdc ULBF_ECO_OUT=5_1_grt_repair.odb \
 	  RUN_LOG_NAME_STEM=5_1_grt_repair_func > /dev/null
 	cp $(RESULTS)/5_1_grt_repair.odb $(RESULTS)/5_1_grt.odb
-	grep -h -A4 -e "^eco " -e "FLW-097" $(LOGS)/5_1_grt_repair_shift.log $(LOGS)/5_1_grt_repair_func.log
+	grep -h -A4 -e "^eco " -e "FLW-097" $(LOGS)/5_1_grt_repair_shift_fast.log \
+	  $(LOGS)/5_1_grt_repair_shift_slow.log $(LOGS)/5_1_grt_repair_func.log
 
 # Global-route parasitics read hold about 10 ps better than extraction
 GRT_HOLD_MARGIN = 10
 
 # Repair on the routed database (flow/eco.tcl), one session a mode: func
-# with the flow's constraints, then shift with the shift-mode constraints,
-# then func again, which repairs what the shift pass may have cost func.
+# with the flow's constraints, then shift with the shift-mode constraints
+# (one session a corner, as at global route), then func again, which
+# repairs what the shift pass may have cost func.
 # It reads 5_3_fillcell.odb, the detailed router's result, and writes
 # 5_4_eco.odb, which becomes 5_route.odb for the final stage.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
@@ -224,14 +232,18 @@ $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl cons
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
 	  ULBF_ECO_IN=5_3_fillcell.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco_func.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_func > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift \
-	  ULBF_ECO_IN=5_4_eco_func.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift.odb \
-	  RUN_LOG_NAME_STEM=5_4_eco_shift > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=fast \
+	  ULBF_ECO_IN=5_4_eco_func.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift_fast.odb \
+	  RUN_LOG_NAME_STEM=5_4_eco_shift_fast > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=slow \
+	  ULBF_ECO_IN=5_4_eco_shift_fast.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift.odb \
+	  RUN_LOG_NAME_STEM=5_4_eco_shift_slow > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
 	  ULBF_ECO_IN=5_4_eco_shift.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_check > /dev/null
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
-	grep -h -A3 -e "^eco " -e "FLW-097" $(LOGS)/5_4_eco_func.log $(LOGS)/5_4_eco_shift.log \
+	grep -h -A3 -e "^eco " -e "FLW-097" $(LOGS)/5_4_eco_func.log $(LOGS)/5_4_eco_shift_fast.log \
+	  $(LOGS)/5_4_eco_shift_slow.log \
 	  $(LOGS)/5_4_eco_check.log
 
 eco: $(ECO_ODB)

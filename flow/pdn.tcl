@@ -48,13 +48,32 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ----------------------------------------------------------------------------
 
 # Macros stand only in R0, MY, MX or R180, where their M4 rails run
-# east-west under the M5 straps.  Extra M5 straps every 2.16 um over each
-# macro put two or more straps a rail across the 5.51 um weight macros,
-# whose single core strap a rail set the worst drop.
+# east-west under the M5 straps.
+#
+# The weight macros (64x21) draw the most current for their size, about
+# 4.9 mW each on the workload.  With M5 straps alone over them, each took
+# its whole current through the one M6 strap that crossed its M5 straps,
+# and the drop analysis of run 11 read 21.4 mV at the worst of them (the
+# rest of the block: 9.4 mV).  Their own grid repeats M6 and M7 at about
+# half the core pitch and widens M5 to the core width, which gives every
+# M5 strap several exits upward.  On run 11's routed database that
+# grid read 10.9 mV (VDD) and 8.2 mV (VSS), against 21.4 and 15.7.
+define_pdn_grid -name weights -voltage_domains CORE -macro -cells fakeram7_64x21 \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe  -grid weights -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe  -grid weights -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe  -grid weights -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7  -offset 0.5
+add_pdn_connect -grid weights -layers {M4 M5}
+add_pdn_connect -grid weights -layers {M5 M6}
+add_pdn_connect -grid weights -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid weights -layers {M7 M8} -cut_pitch 0.078
+
+# Extra M5 straps every 2.16 um over the other macros put two or more
+# straps a rail across each of their M4 rails
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_stripe  -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
