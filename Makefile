@@ -298,7 +298,7 @@ signoff:
 VIEWS := $(CURDIR)/build/views
 
 views:
-	@for corner in slow fast ; do \
+	@for corner in slow typical fast ; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner ULBF_VIEWS=$(VIEWS) \
 	    RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1 ; \
 	done

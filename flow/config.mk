@@ -45,6 +45,8 @@ export ADDER_MAP_FILE          =
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Read only by the hand-off views, which give a typical timing model too
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan
