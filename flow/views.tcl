@@ -16,8 +16,10 @@ file mkdir $views
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The timer sees extracted parasitics only once they are read back
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/ulbf_$corner.spef
+read_spef $views/ulbf_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Timing model in the functional mode

@@ -35,3 +35,15 @@ views-check-fault:
 	  fi ; \
 	  grep "^FAIL $$expect " $$log | sed "s/^/  /" ; \
 	done < $(VIEWS_FAULTS)/cases.tsv ; exit $$status
+
+# Timing model against the database on a few port arcs, one openroad
+# session a corner as the views themselves
+.PHONY: port-arcs
+port-arcs:
+	@for corner in slow fast ; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(VIEWS_DIR)/port_arcs.tcl CORNERS=$$corner \
+	    ULBF_VIEWS=$(CURDIR)/build/views RUN_LOG_NAME_STEM=port_arcs_$$corner > /dev/null || exit 1 ; \
+	done
+	python3 $(VIEWS_DIR)/port_arcs.py --views $(CURDIR)/build/views \
+	  --figures $(LOGS)/port_arcs_slow.log $(LOGS)/port_arcs_fast.log \
+	  --clocks $(CURDIR)/constraints/ulbf_clocks.tcl
