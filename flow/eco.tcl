@@ -136,7 +136,9 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -allow_setup_violations -max_buffer_percent 5
   unset_clock_latency -source [get_clocks {clk_trk clk_io}]
-} else {
+} elseif {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
+  # Only when hold is missed: on a routed database with one corner loaded,
+  # repair_timing stops with EST-0104 even where it has nothing to repair.
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent 5
 }
