@@ -177,7 +177,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Supply nets lose the filler cells' pins until fill is placed again, and
+# the detailed router never routes them
 foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
