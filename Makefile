@@ -201,11 +201,11 @@ grt-repair:
 	cp constraints/shift.sdc $(RESULTS)/5_1_shift.sdc
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_before_repair.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=fast \
-	  ECO_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
+	  ECO_HOLD_MARGIN=$(GRT_SHIFT_HOLD_MARGIN) \
 	  ULBF_ECO_IN=5_1_grt_before_repair.odb ULBF_ECO_SDC=5_1_shift.sdc ULBF_ECO_OUT=5_1_grt_shift_fast.odb \
 	  RUN_LOG_NAME_STEM=5_1_grt_repair_shift_fast > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=slow \
-	  ECO_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
+	  ECO_HOLD_MARGIN=$(GRT_SHIFT_HOLD_MARGIN) \
 	  ULBF_ECO_IN=5_1_grt_shift_fast.odb ULBF_ECO_SDC=5_1_shift.sdc ULBF_ECO_OUT=5_1_grt_shift.odb \
 	  RUN_LOG_NAME_STEM=5_1_grt_repair_shift_slow > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
@@ -219,10 +219,18 @@ grt-repair:
 # Global-route parasitics read hold about 10 ps better than extraction
 GRT_HOLD_MARGIN = 10
 
-# Repair on the routed database (flow/eco.tcl), one session a mode: func
+# Shift-mode hold needs more.  In run 12 the worst scan-input endpoint read
+# +10.0 ps after this repair, +5.0 ps on the routed database and -9.5 ps at
+# sign-off's FF (-4.9 ps at TT, which the repair does not load).  The func
+# pass that follows reads setup again after these buffers.
+GRT_SHIFT_HOLD_MARGIN = 30
+
+# Checks on the routed database (flow/eco.tcl), one session a mode: func
 # with the flow's constraints, then shift with the shift-mode constraints
-# (one session a corner, as at global route), then func again, which
-# repairs what the shift pass may have cost func.
+# (one session a corner, as at global route), then func again.  Each
+# session passes its database on unchanged where it finds nothing to
+# repair and stops otherwise, because the routed repair path lost the
+# detailed wires in run 12.
 # It reads 5_3_fillcell.odb, the detailed router's result, and writes
 # 5_4_eco.odb, which becomes 5_route.odb for the final stage.
 ECO_ODB := $(RESULTS)/5_4_eco.odb

@@ -76,10 +76,35 @@ After shift mode, ``rst_n`` must be pulsed with ``div_sync`` as at power-up.
 4. Hand-off views
 =================
 
-``make views`` writes the GDS, LEF, Liberty (slow and fast, each from a
-session with one corner loaded), the final netlist, SPEF per corner and the
-SDC of both modes. Figures that rest on the fakeram macros, whose Liberty is
-typical only, are estimates.
+``make views`` writes the GDS, LEF, the final netlist, and a Liberty timing
+model and SPEF at the slow, typical and fast corners, each corner from a
+session with that corner alone loaded, and the SDC of both modes. The
+models are written from the functional constraints without the ports'
+driving cell, so the chip level supplies its own drivers. They carry no
+clock uncertainty. Figures that rest on the fakeram macros, whose Liberty
+is typical only, are estimates.
+
+The models relate their arcs to ``clk_dfe`` and ``pclk`` only. The model
+writer relates an arc only to a clock whose source is a port, and clk_trk
+and clk_io are created on clock muxes inside the block. The ports timed on
+clk_io (the ``ant_``, ``sc_`` and ``beam_`` groups) therefore have no arc
+in the models. They were closed to the following budgets, counted from
+clk_io's mean arrival at the block's registers, and chip-level timing of
+these ports must use the netlist and SPEF.
+
+===============================================================  =========  =========  =========
+ports                                                            direction  max delay  min delay
+===============================================================  =========  =========  =========
+``ant_tvalid``, ``ant_tdata``, ``ant_tuser``                     in         1470.0 ps  0.0 ps
+``sc_valid``, ``sc_beam``, ``sc_set``                            in         1630.0 ps  0.0 ps
+``beam_tready``                                                  in         1627.6 ps  0.0 ps
+``ant_tready``, ``sc_ready``                                     out        1627.6 ps  0.0 ps
+``beam_tvalid``, ``beam_tdata``, ``beam_tuser``, ``beam_tlast``  out        1300.0 ps  0.0 ps
+===============================================================  =========  =========  =========
+
+``make port-arcs`` compares a few arcs of the models with the database at
+the slow and fast corners. Its figures for the release are in the release
+record.
 
 5. Power
 ========

@@ -81,6 +81,39 @@ read_parasitics [file rootname $::env(ULBF_ECO_OUT)]_before
 report_mode $mode before
 
 # ----------------------------------------------------------------------------
+# Routed database: repair only what is missed
+# ----------------------------------------------------------------------------
+
+# On the routed database of run 12 a func session that changed no cell
+# still wrote a database with most of its detailed wires gone (4.6 million
+# wire entries before, 0.84 million after), which sign-off then read as
+# thousands of routing and DRC markers.  The routed repair path is
+# therefore not used: a session that finds no negative slack and no slew
+# or capacitance miss writes its input unchanged, and any other stops.
+if {$routed} {
+  if {$mode eq "func"} {
+    use_source_latency slow
+    set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    use_source_latency fast
+    set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    unset_clock_latency -source [get_clocks {clk_trk clk_io}]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set missed [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+  } else {
+    set setup n/a
+    set electrical n/a
+    set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set missed [expr {$hold < 0}]
+  }
+  if {$missed} {
+    utl::error FLW 976 "eco $mode: setup $setup ps, hold $hold ps, $electrical slew or capacitance misses need a routed repair, which this flow does not make (run 12)"
+  }
+  utl::info FLW 975 "eco $mode: setup $setup ps, hold $hold ps, $electrical slew or capacitance misses: nothing to repair, database unchanged"
+  file copy -force $::env(RESULTS_DIR)/$::env(ULBF_ECO_IN) $::env(RESULTS_DIR)/$::env(ULBF_ECO_OUT)
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Cells and pins before the repair
 # ----------------------------------------------------------------------------
 
