@@ -41,7 +41,7 @@ R3   high     A disabled beam's clock gate stops weight    Weight banks on the f
 R4   high     Long-prefix symbols look like late marks and ant_tuser[1], products of the first 64       bench run long_prefix         pass
               give a 65-sample plateau in the correlation. prefix samples left out, tlast after 548 or
                                                            580 beats (4.1, 4.5, 4.7).
-R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups under different bump sites, early drop run; signoff ir    open
+R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups under different bump sites, early drop run; signoff ir    passes
               about 6% drop with one feed point a bump.    feed points across each pad, straps sized
                                                            from an early drop run.
 R6   high     A div_sync register on an ordinary leaf sees div_sync register and divider on one early   skew script; signoff clocks   open
@@ -124,7 +124,15 @@ registers arrive together on their early branch (42 to 46 ps) and every
 skew figure passes on run 11 (22.3, 75.5 and 33.9 ps in the domains, -64.7
 ps at crossing pairs).
 
-R5 passed on run 10 (2.82%) and is open again on run 11, whose grid has M7
-straps in place of the M5-to-M8 via stacks that broke the deck's M6 width
-and V7 enclosure rules: the drop on VDD is 3.39% at a weight macro, and its
-cause is not found yet.
+R5 passes on run 12 (1.73% on VDD, 1.30% on VSS).  Run 11's worst node,
+3.39% at a weight macro, came from the macro grid: each weight macro took
+its whole current through the one core M6 strap that crossed its M5
+straps.  The weight macros now have a grid of their own with M6 and M7 at
+about half the core pitch (runs/run12.rst, section 1).
+
+On run 12, R6 stays open because clk_trk's mean insertion is 398.3 ps,
+0.7 ps under its band (clk_dfe 359.9 ps and clk_io 405.0 ps are in
+theirs, and every skew figure passes: 30.3, 52.8 and 31.9 ps in the
+domains, -67.3 ps at crossing pairs).  R11 stays open on one scan input
+endpoint, -9.5 ps at FF and -4.9 ps at TT, which the repair at global
+route read as met (runs/run12.rst, section 6).

@@ -40,20 +40,20 @@ neighbours' clk_dfe. The block's insertion delay is 350 ps to its clk_dfe
 registers and 420 ps to its clk_trk and clk_io registers, at the slow corner,
 to match the neighbours. clk_trk and clk_io are made inside the block.
 
-The following table gives the mean insertion reached on run 11 at the slow
+The following table gives the mean insertion reached on run 12 at the slow
 corner with extracted parasitics. The fast corner was not measured with
-extraction in this run; at global route it read 253, 285 and 278 ps.
+extraction in this run.
 
 ========  ==========  ===================  =======================
 clock     target      band (5%)            reached
 ========  ==========  ===================  =======================
-clk_dfe   350 ps      332.5 to 367.5 ps    370.9 ps
-clk_trk   420 ps      399.0 to 441.0 ps    407.4 ps
-clk_io    420 ps      399.0 to 441.0 ps    404.3 ps
-pclk      none        none                 369.9 ps (global route)
+clk_dfe   350 ps      332.5 to 367.5 ps    359.9 ps
+clk_trk   420 ps      399.0 to 441.0 ps    398.3 ps
+clk_io    420 ps      399.0 to 441.0 ps    405.0 ps
+pclk      none        none                 353.8 ps (placement)
 ========  ==========  ===================  =======================
 
-clk_dfe's mean lies 3.4 ps over its band, which the chip's tree must
+clk_trk's mean lies 0.7 ps under its band, which the chip's tree must
 allow for. pclk's tree is brought near clk_dfe's insertion, so that in
 shift mode the APB outputs leave with the other registers.
 
@@ -110,7 +110,11 @@ record.
 ========
 
 On the sustained workload at SS the block draws 120.0 mW, 91.2 mW of it in
-the macros, whose power comes from the specification and is an estimate.
-With each rail fed at points across 16 um pads on a 50 um pitch, the
-static drop at SS is 3.39% on VDD (21.4 mV) at a weight macro, over the
-block's 3% limit; this is open.
+the macros. The macro figure comes from the fakeram models' typical-only
+Liberty on the workload's activity (4.9 mW a weight macro, 4.3 mW each
+other macro) and is an estimate. It is over twice the specification's
+assumption of 1.5 mW per 64x21 and 2.5 mW per larger macro (42 mW in
+all), so the drop below is pessimistic against that assumption. With each rail fed at points across 16 um pads on a 50 um pitch, the
+static drop at SS is 1.73% on VDD (10.9 mV) and 1.30% on VSS (8.2 mV),
+both at weight macros (run 12). That is 58% and 43% of the block's 3%
+limit; the drop of the chip's own grid comes on top.

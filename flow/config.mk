@@ -118,14 +118,16 @@ export EARLY_BRANCH_CELLS = *u_clock_reset/u_div_*
 # so the targets here began as the extracted aims 360, 406 and 406 ps plus
 # those offsets.  Run 11 read clk_dfe 370.9 ps extracted, 18.1 ps under its
 # target and 3.4 ps over its band, so its target is 7 ps lower (364 ps
-# expected).  clk_dfe sits near the top of its band and the divided clocks
+# expected).  Run 12 then read clk_dfe 359.9 ps and clk_trk 398.3 ps, 0.7
+# ps under its band with its target unchanged, so clk_trk's target is 4 ps
+# higher.  clk_dfe sits near the top of its band and the divided clocks
 # near the bottom of theirs, about 40 ps apart, so that crossing pairs keep
 # inside the 80 ps skew limit (run 11: 64.7 ps).  pclk is asynchronous in func, so its
 # insertion is free there; in shift its registers share scan_clk with the
 # rest, and the APB outputs are timed against scan_clk's mean.  Its tree
 # is therefore brought to clk_dfe's, about 360 ps extracted (run 10 left it at
 # 97 ps; on this small tree the placement estimate reads only 2.6 ps high).
-export CLOCK_LATENCY_TARGETS = clk_dfe 382 clk_trk 435 clk_io 429 pclk 365
+export CLOCK_LATENCY_TARGETS = clk_dfe 382 clk_trk 439 clk_io 429 pclk 365
 # Register groups on one clock net more than this many ps later than
 # their tree's mean get the largest leaf driver, and groups more than
 # this much earlier get delay buffers of their own

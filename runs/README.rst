@@ -29,6 +29,8 @@ run  netlist             box (um)    stage       WNS          TNS         hold W
 10   final RTL, 4 beams  225.504     sign-off    +51.4 ps     0           -206.8 ps n/a       2+368   53.72%
 11   final RTL, 4 beams  224.532     global rt.  +0.5 ps      0           +10.0 ps  0         n/a     n/a
 11   final RTL, 4 beams  224.532     sign-off    +19.5 ps     0           -4.9 ps   n/a       0+0     54.03%
+12   final RTL, 4 beams  224.532     global rt.  +7.5 ps      0           +10.0 ps  0         n/a     n/a
+12   final RTL, 4 beams  224.532     sign-off    +27.3 ps     0           -9.5 ps   n/a       0+0     54.07%
 ===  ==================  ==========  ==========  ===========  ==========  ========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
@@ -94,7 +96,8 @@ The records are as follows.
   the macros onto the M4 tracks (runs 8 to 10).
 - signoff.rst: the full sign-off run on run 10, with runs/signoff.csv.
 - rtl_freeze.rst: the RTL freeze and the die area at 54% utilization.
-- The routed picture is routed.png (``make image-routed``).
+- run11.rst and run12.rst: the runs to GDS on the locked outline.
+- The routed picture is routed.png (``make image-routed``), of run 12.
 
 The floorplan check's bad inputs are in tests/cases/floorplan_*.tcl.
 ``make check-floorplan-cases`` runs each on the placed database and fails
@@ -114,3 +117,14 @@ hold endpoint (-4.9 ps at FF) and the VDD drop (3.39%) stay open, and its
 first run also failed on pending rows that no longer fail and on the
 record of run 10.  With the pending list brought to run 11, the recorded
 run ends SIGNOFF OPEN (26 pass, ir and slack open).
+
+Run 12 is the first ``make signoff`` from a clean checkout (run12.rst).
+It adds a power grid of their own to the weight macros, lowers clk_dfe's
+tree target and repairs shift-mode hold at global route one corner at a
+time.  The target stopped in the routed ECO stage (EST-0104), whose func
+session had also written a database without most of its detailed wires;
+the run was finished by hand from the detailed router's database with
+the committed final-stage, views and sign-off steps.  Its global-route row
+is the func repair session's report (slow-corner latency for setup), and
+its sign-off row gives functional setup at SS and the worst hold over both
+modes (shift mode at FF; functional hold is +2.0 ps at FF).

@@ -176,3 +176,57 @@ which the model leaves to the chip level.  The model writer builds each
 output table from the first arc of the port's driver, which explains
 differences of 10 to 15 ps on some ports.  The release run's figures are
 in release_1_0.rst.
+
+6. Sign-off
+-----------
+
+The first `signoff run` in full on run 12 read the database that the
+routed ECO stage had written (4.3), and failed routing, drc, lvs, ir and
+slack.  The figures below are from the second, with `--record`, on the
+database of the detailed router; it ends::
+
+   SIGNOFF FAIL ulbf (not signed off): 26 passed; failed: ir, slack
+
+ir fails only because the pending row of the VDD drop no longer has
+anything under it (the row is now removed), and slack fails on
+shift-mode hold at TT, which had no pending row (now added).  The
+own scripts ran on the same database.
+
+=========================================  ===========================  ===========================
+figure                                     run 11                       run 12
+=========================================  ===========================  ===========================
+static drop VDD / VSS, SS                  3.39% / 2.49%                1.73% / 1.30%
+setup, func, SS / TT / FF                  +19.5 / +142.1 / +195.9 ps   +27.3 / +160.0 / +212.0 ps
+hold, func, SS / TT / FF                   +15.1 / +11.9 / +2.4 ps      +9.9 / +8.3 / +2.0 ps
+hold, shift, SS / TT / FF                  +9.7 / +1.3 / -4.9 ps        +1.2 / -4.9 / -9.5 ps
+clock slew, TT                             59.7 ps                      52.0 ps
+mean insertion clk_dfe / clk_trk / clk_io  370.9 / 407.4 / 404.3 ps     359.9 / 398.3 / 405.0 ps
+skew clk_dfe / clk_trk / clk_io            22.3 / 75.5 / 33.9 ps        30.3 / 52.8 / 31.9 ps
+skew at crossing pairs                     -64.7 ps                     -67.3 ps
+router and DRC markers                     0 / 0                        0 / 0
+routed utilization of the L                54.03%                       54.07%
+SLVT share                                 26.18%                       26.13%
+power, workload, SS                        120.0 mW                     120.0 mW
+=========================================  ===========================  ===========================
+
+The drop and the clk_dfe insertion are closed.  Two misses remain:
+
+- Shift-mode hold at the scan input scan_in[1] into
+  u_loop_ctrl/g_beam[3].inc_q[28]/SI: -9.5 ps at FF (3 endpoints) and
+  -4.9 ps at TT.  The input delay counts from the mean-arrival register
+  that sign-off picks (u_loop_ctrl/g_beam[0].u_peak_search/
+  early_magnitude[8], 255.8 ps at FF), 49 ps ahead of the capture
+  register, and the path through four buffers takes 55 ps.  The repair at
+  global route read +10.0 ps there after its FF session, and the routed
+  check +5.0 ps, so both are 15 to 20 ps more optimistic than sign-off.
+  The repair's shift margin is now 30 ps for the next run.  The sessions
+  read the constraints before the parasitics, so the reference register
+  may be chosen on other arrivals than sign-off's; that was not checked.
+- clk_trk's mean insertion is 398.3 ps, 0.7 ps under its band, with its
+  tree target unchanged from run 11 (407.4 ps there).  The target is now
+  4 ps higher for the next run.
+
+Not run on run 12: the routed repair (the stage now only checks), the
+shift sessions of the routed check (the FF session read +5.0 ps before it
+stopped, 4.1 and 4.2), and a second clean `make signoff` with the fixed
+stage.

@@ -117,3 +117,39 @@ shift  hold   FF         -4.9
 
 The drop on VDD is 3.39% (21.4 mV) at SS, power 120.0 mW, clock slew at TT
 59.7 ps, and gatesim passes 24 of 24 runs on both netlists.
+
+Run 12
+------
+
+The first full run on run 12 read the database that the routed ECO stage
+had written, which had lost most of its detailed wires (run12.rst,
+section 4.3), and failed routing, drc, lvs, ir and slack.  The second,
+with ``--record`` on the detailed router's database (31 minutes, 8 jobs),
+wrote runs/signoff.csv and ended::
+
+   SIGNOFF FAIL ulbf (not signed off): 26 passed; failed: ir, slack; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ir failed only on the pending row of the VDD drop, under which nothing
+fails any more, and slack on shift-mode hold at TT, which had no pending
+row.  The pending list now holds both shift-mode hold rows and no drop
+row.
+
+=====  =====  =========  =========
+mode   check  corner     slack
+=====  =====  =========  =========
+func   setup  SS         +27.3
+func   setup  TT         +160.0
+func   setup  FF         +212.0
+func   hold   SS         +9.9
+func   hold   TT         +8.3
+func   hold   FF         +2.0
+shift  setup  SS         +4159.6
+shift  hold   SS         +1.2
+shift  hold   TT         -4.9
+shift  hold   FF         -9.5
+=====  =====  =========  =========
+
+The drop is 1.73% on VDD (10.9 mV) and 1.30% on VSS (8.2 mV) at SS, power
+120.0 mW, clock slew at TT 52.0 ps, the deck ran 258 rules with no
+marker, and gatesim passes 24 of 24 runs on both netlists.
