@@ -198,7 +198,7 @@ redo-final:
 # which with both corners loaded is not the one sign-off reads at FF.  It rewrites 5_1_grt.odb ahead of detailed routing,
 # keeping the global route's result as 5_1_grt_before_repair.odb.
 grt-repair:
-	cp constraints/shift.sdc $(RESULTS)/5_1_shift.sdc
+	$(call shift_session_sdc,$(RESULTS)/5_1_shift.sdc)
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_before_repair.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=fast \
 	  ECO_HOLD_MARGIN=$(GRT_SHIFT_HOLD_MARGIN) \
@@ -219,11 +219,22 @@ grt-repair:
 # Global-route parasitics read hold about 10 ps better than extraction
 GRT_HOLD_MARGIN = 10
 
-# Shift-mode hold needs more.  In run 12 the worst scan-input endpoint read
-# +10.0 ps after this repair, +5.0 ps on the routed database and -9.5 ps at
-# sign-off's FF (-4.9 ps at TT, which the repair does not load).  The func
-# pass that follows reads setup again after these buffers.
-GRT_SHIFT_HOLD_MARGIN = 30
+# Shift-mode hold takes the same margin.  Run 12's one shift miss at
+# sign-off (-9.5 ps at FF) lay behind a clock gate, which the sessions
+# left unclocked (flow/shift_session.tcl), not in the margin; run 13's
+# 30 ps margin added 5,450 buffers at FF and took the routed utilization
+# of the L to 55.4%.
+GRT_SHIFT_HOLD_MARGIN = 10
+
+# The flow's sessions read the shift-mode constraints with scan_en held at
+# the scan flops' SE pins instead of the port, so that the clock gates pass
+# scan_clk (flow/shift_session.tcl).  The copy fails if the line that it
+# replaces is gone.
+define shift_session_sdc
+	sed 's|^set_case_analysis 1 \[get_ports scan_en\]$$|source $(CURDIR)/flow/shift_session.tcl|' \
+	  constraints/shift.sdc > $(1)
+	grep -q '^source $(CURDIR)/flow/shift_session.tcl$$' $(1)
+endef
 
 # Checks on the routed database (flow/eco.tcl), one session a mode: func
 # with the flow's constraints, then shift with the shift-mode constraints
@@ -235,8 +246,9 @@ GRT_SHIFT_HOLD_MARGIN = 30
 # 5_4_eco.odb, which becomes 5_route.odb for the final stage.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 
-$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl constraints/shift.sdc
-	cp constraints/shift.sdc $(RESULTS)/5_4_shift.sdc
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl constraints/shift.sdc \
+            flow/shift_session.tcl
+	$(call shift_session_sdc,$(RESULTS)/5_4_shift.sdc)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
 	  ULBF_ECO_IN=5_3_fillcell.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco_func.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_func > /dev/null

@@ -37,6 +37,11 @@ crossings_liberty  = $(foreach vt,L R SL, \
                      $(foreach macro,fakeram7_64x21 fakeram_256x64 fakeram7_128x64, \
                        $(CROSSINGS_LIB_DIR)/$(macro).lib)
 
+# Shift mode is read as the flow's sessions read it, with scan_en held at
+# the scan flops' SE pins, so that registers behind clock gates are clocked
+# (flow/shift_session.tcl; shift_session_sdc is in the Makefile)
+CROSSINGS_SHIFT_SDC := $(CROSSINGS_BUILD)/shift_session.sdc
+
 CROSSINGS_ENV = ULBF_ODB=$(CROSSINGS_ODB) \
                 ULBF_LIBERTY_SLOW='$(strip $(call crossings_liberty,SS))' \
                 ULBF_LIBERTY_FAST='$(strip $(call crossings_liberty,FF))' \
@@ -45,7 +50,7 @@ CROSSINGS_ENV = ULBF_ODB=$(CROSSINGS_ODB) \
                 ULBF_LAYER_RC=$(CROSSINGS_PLATFORM)/setRC.tcl \
                 RCX_RULES=$(CROSSINGS_PLATFORM)/rcx_patterns.rules \
                 ULBF_FUNC_SDC=constraints/func.sdc \
-                ULBF_SHIFT_SDC=constraints/shift.sdc \
+                ULBF_SHIFT_SDC=$(CROSSINGS_SHIFT_SDC) \
                 ULBF_TIMING=$(CURDIR)/signoff/ulbf.timing.toml
 
 # ----------------------------------------------------------------------------
@@ -53,6 +58,8 @@ CROSSINGS_ENV = ULBF_ODB=$(CROSSINGS_ODB) \
 # ----------------------------------------------------------------------------
 
 crossings:
+	@mkdir -p $(CROSSINGS_BUILD)
+	$(call shift_session_sdc,$(CROSSINGS_SHIFT_SDC))
 	$(CROSSINGS_ENV) $(CROSSINGS_DIR)/run_crossings.sh $(CROSSINGS_BUILD)/table doc/crossings.rst
 
 # Each case in cases/ adds constraint lines to mode func and names, in its
@@ -60,6 +67,8 @@ crossings:
 # under which the table passes, or one of those failures is missing, fails
 # this target.
 crossings-fault:
+	@mkdir -p $(CROSSINGS_BUILD)
+	$(call shift_session_sdc,$(CROSSINGS_SHIFT_SDC))
 	@status=0 ; \
 	for case in $(CROSSINGS_DIR)/cases/*.sdc ; do \
 	  name=$$(basename $$case .sdc) ; \
