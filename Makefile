@@ -297,13 +297,19 @@ OWN_CHECKS = model-test cases-check fourstate fourstate-fault check-routed \
              fourstate-netlist fourstate-netlist-fault
 
 # From a clean checkout: the flow to GDS, the views, sign-off in full and
-# the own checks.  Every part runs even after an earlier one has failed,
-# and the target fails if any did.
+# the own checks.  The routed check (eco) stops where a repair would be
+# needed; the flow then goes on from the detailed router's database, which
+# 5_route.odb already holds, so that sign-off reads the misses itself, and
+# the target fails.  Since the stage makes no routed repair, 5_route.odb is
+# the router's database either way, which cmp confirms.  Sign-off and the own checks run even after an earlier
+# one has failed, and the target fails if any did.
 signoff:
 	$(ORFS) grt
 	$(MAKE) --no-print-directory grt-repair
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(MAKE) --no-print-directory eco
+	@rm -f $(BUILD)/eco.failed
+	$(MAKE) --no-print-directory eco || touch $(BUILD)/eco.failed
+	cmp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory power-sources
@@ -311,6 +317,7 @@ signoff:
 	@status=0 ; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full || status=1 ; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1 ; \
+	if [ -f $(BUILD)/eco.failed ] ; then echo "eco: the routed check found misses (FLW-0976)" ; status=1 ; fi ; \
 	exit $$status
 
 # Hand-off views: GDS, abstract LEF, netlist, per-corner Liberty and SPEF,
