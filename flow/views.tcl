@@ -25,15 +25,9 @@ read_spef $views/ulbf_$corner.spef
 # Timing model in the functional mode
 # ----------------------------------------------------------------------------
 
-# The model is written without the ports' driving cell, which
-# write_timing_model would otherwise count into every arc.  The chip level
-# supplies its own drivers.
-set ::clock_tree_built 1
-rename set_driving_cell ulbf_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc [file dirname $::env(ULBF_SDC)]/func.sdc
-rename set_driving_cell {}
-rename ulbf_set_driving_cell set_driving_cell
+# Functional constraints without the ports' driving cell (flow/model_sdc.tcl)
+source [file join [file dirname [info script]] model_sdc.tcl]
+read_model_sdc
 
 write_timing_model -library_name ulbf_$corner $views/ulbf_$corner.lib
 

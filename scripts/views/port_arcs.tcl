@@ -13,12 +13,8 @@ set corner $::env(CORNERS)
 set views  $::env(ULBF_VIEWS)
 read_spef $views/ulbf_$corner.spef
 
-set ::clock_tree_built 1
-rename set_driving_cell ulbf_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc [file dirname $::env(ULBF_SDC)]/func.sdc
-rename set_driving_cell {}
-rename ulbf_set_driving_cell set_driving_cell
+source [file join [file dirname [info script]] .. .. flow model_sdc.tcl]
+read_model_sdc
 
 # ----------------------------------------------------------------------------
 # Clock to output
