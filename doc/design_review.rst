@@ -44,7 +44,7 @@ R4   high     Long-prefix symbols look like late marks and ant_tuser[1], product
 R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups under different bump sites, early drop run; signoff ir    passes
               about 6% drop with one feed point a bump.    feed points across each pad, straps sized
                                                            from an early drop run.
-R6   high     A div_sync register on an ordinary leaf sees div_sync register and divider on one early   skew script; signoff clocks   open
+R6   high     A div_sync register on an ordinary leaf sees div_sync register and divider on one early   skew script; signoff clocks   pass
               about 250 ps of skew to the divider.         branch, listed as clocked apart (2.2).
 R7   medium   A whole-sample peak offset cannot steer mu.  Fractional early-late discriminator          bench run fractional; model   open
                                                            normalised by the magnitude, taken about     test of convergence (S8)
@@ -58,7 +58,7 @@ R9   medium   The divider powers up unknown, and a         div_sync required in 
 R10  medium   A set swap reads the new bank before an APB  Active bank judged at the MAC's address      bench run swap and the APB    pass
               write, judged against the old flag, lands in stage; access only in a cycle without a read sweep around a swap
               it.                                          of that macro (interface 4).
-R11  medium   In shift mode the divided trees lose the     Matched delay on the divided muxes' test     signoff slack in shift at FF  open
+R11  medium   In shift mode the divided trees lose the     Matched delay on the divided muxes' test     signoff slack in shift at FF  pass
               divider delay, and repair never sees shift   inputs; flow SDC with test_mode and scan_en
               hold across trees.                           free (2.3).
 R12  medium   A macro turned R90 puts its M4 supply        Macros only in R0, MY, MX or R180, pins to   floorplan check; signoff      pass
@@ -136,3 +136,13 @@ theirs, and every skew figure passes: 30.3, 52.8 and 31.9 ps in the
 domains, -67.3 ps at crossing pairs).  R11 stays open on one scan input
 endpoint, -9.5 ps at FF and -4.9 ps at TT, which the repair at global
 route read as met (runs/run12.rst, section 6).
+
+On run 14 (runs/run14.rst), R6 and R11 pass.  The skew script passes in
+full: mean insertion 358.7, 407.0 and 405.1 ps on clk_dfe, clk_trk and
+clk_io, skew 29.5, 53.7 and 32.2 ps in the domains and -79.2 ps at
+crossing pairs (limit 80 ps), and signoff's clocks check passes.
+Shift-mode hold passes at every corner in signoff (+8.5 ps at SS, +8.7 ps
+at TT, +1.6 ps at FF).  Run 12's miss lay behind a clock gate: OpenSTA
+passes no edge through an ICG whose SE is held at 1, so the flow's shift
+sessions had left every gated register unclocked and unrepaired.  They
+now hold SE at the scan flops instead (runs/run13.rst).

@@ -40,21 +40,20 @@ neighbours' clk_dfe. The block's insertion delay is 350 ps to its clk_dfe
 registers and 420 ps to its clk_trk and clk_io registers, at the slow corner,
 to match the neighbours. clk_trk and clk_io are made inside the block.
 
-The following table gives the mean insertion reached on run 12 at the slow
+The following table gives the mean insertion reached on run 14 at the slow
 corner with extracted parasitics. The fast corner was not measured with
 extraction in this run.
 
 ========  ==========  ===================  =======================
 clock     target      band (5%)            reached
 ========  ==========  ===================  =======================
-clk_dfe   350 ps      332.5 to 367.5 ps    359.9 ps
-clk_trk   420 ps      399.0 to 441.0 ps    398.3 ps
-clk_io    420 ps      399.0 to 441.0 ps    405.0 ps
+clk_dfe   350 ps      332.5 to 367.5 ps    358.7 ps
+clk_trk   420 ps      399.0 to 441.0 ps    407.0 ps
+clk_io    420 ps      399.0 to 441.0 ps    405.1 ps
 pclk      none        none                 353.8 ps (placement)
 ========  ==========  ===================  =======================
 
-clk_trk's mean lies 0.7 ps under its band, which the chip's tree must
-allow for. pclk's tree is brought near clk_dfe's insertion, so that in
+Each mean lies inside its band. pclk's tree is brought near clk_dfe's insertion, so that in
 shift mode the APB outputs leave with the other registers.
 
 Every reset by ``rst_n`` needs one ``div_sync`` pulse, timed as in section 3.3
@@ -116,5 +115,5 @@ other macro) and is an estimate. It is over twice the specification's
 assumption of 1.5 mW per 64x21 and 2.5 mW per larger macro (42 mW in
 all), so the drop below is pessimistic against that assumption. With each rail fed at points across 16 um pads on a 50 um pitch, the
 static drop at SS is 1.73% on VDD (10.9 mV) and 1.30% on VSS (8.2 mV),
-both at weight macros (run 12). That is 58% and 43% of the block's 3%
+both at weight macros (run 14). That is 58% and 43% of the block's 3%
 limit; the drop of the chip's own grid comes on top.

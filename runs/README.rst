@@ -31,6 +31,9 @@ run  netlist             box (um)    stage       WNS          TNS         hold W
 11   final RTL, 4 beams  224.532     sign-off    +19.5 ps     0           -4.9 ps   n/a       0+0     54.03%
 12   final RTL, 4 beams  224.532     global rt.  +7.5 ps      0           +10.0 ps  0         n/a     n/a
 12   final RTL, 4 beams  224.532     sign-off    +27.3 ps     0           -9.5 ps   n/a       0+0     54.07%
+13   final RTL, 4 beams  224.532     global rt.  +6.9 ps      0           +10.0 ps  0         n/a     55.42%, stopped
+14   final RTL, 4 beams  224.532     global rt.  +7.5 ps      0           +10.0 ps  0         n/a     54.06%
+14   final RTL, 4 beams  224.532     sign-off    +28.0 ps     0           +1.6 ps   n/a       0+0     54.06%
 ===  ==================  ==========  ==========  ===========  ==========  ========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
@@ -96,8 +99,10 @@ The records are as follows.
   the macros onto the M4 tracks (runs 8 to 10).
 - signoff.rst: the full sign-off run on run 10, with runs/signoff.csv.
 - rtl_freeze.rst: the RTL freeze and the die area at 54% utilization.
-- run11.rst and run12.rst: the runs to GDS on the locked outline.
-- The routed picture is routed.png (``make image-routed``), of run 12.
+- run11.rst, run12.rst and run14.rst: the runs to GDS on the locked
+  outline; run13.rst: the stopped run 13 and the clock-gate cause of the
+  shift-mode miss.
+- The routed picture is routed.png (``make image-routed``), of run 14.
 
 The floorplan check's bad inputs are in tests/cases/floorplan_*.tcl.
 ``make check-floorplan-cases`` runs each on the placed database and fails
@@ -128,3 +133,20 @@ the committed final-stage, views and sign-off steps.  Its global-route row
 is the func repair session's report (slow-corner latency for setup), and
 its sign-off row gives functional setup at SS and the worst hold over both
 modes (shift mode at FF; functional hold is +2.0 ps at FF).
+
+Run 13 is ``make signoff`` from a clean checkout of 8c3e074 with a 30 ps
+shift-mode hold margin.  It was stopped in detailed routing: the margin
+added 5,450 buffers and took the L core to 55.42%, over its band, and a
+diagnostic on its global-routed database found run 12's miss behind a
+clock gate that the flow's shift sessions left unclocked (run13.rst).
+Its global-route row is the func repair session's report.
+
+Run 14 is ``make signoff`` from a clean checkout of cd5ab0d, with the
+shift sessions clocking the gated registers and a 10 ps shift margin
+(run14.rst).  The target ran through without a stop: no overflow at
+global route, no violation after detailed routing, nothing to repair at
+the routed check.  Its sign-off row gives functional setup at SS and the
+worst hold over both modes (shift mode at FF, +1.6 ps; functional hold
+is +1.7 ps at FF).  Sign-off inside the target failed only on two pending
+rows with nothing left under them; after their removal the runs on the
+same database give SIGNOFF PASS (signoff.rst, release_1_0.rst).

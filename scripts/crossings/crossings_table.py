@@ -259,7 +259,10 @@ def write(arguments, figures, functional, shift, bounds, exceptions, derates, cr
                       "sessions. With the copies, the worst hold slack at each register endpoint that a register",
                       f"launches is the same as without them ({' and '.join(copies) or 'no'} endpoints compared).",
                       "The kit's scan flip-flops carry a hold check on D without a condition beside those on SE,",
-                      "so D pins are timed in shift mode too.")
+                      "so D pins are timed in shift mode too. The sessions read the shift constraints with SE held",
+                      "at 1 on the scan flops rather than at the scan_en port (flow/shift_session.tcl), because",
+                      "OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and the registers",
+                      "behind the gates would otherwise have no clock here.")
     text += paragraph("The worst hold path of each pair at FF is listed in the following table.")
     rows = []
     for (source, target), entry in shift.items():
