@@ -40,21 +40,23 @@ neighbours' clk_dfe. The block's insertion delay is 350 ps to its clk_dfe
 registers and 420 ps to its clk_trk and clk_io registers, at the slow corner,
 to match the neighbours. clk_trk and clk_io are made inside the block.
 
-The following table gives the mean insertion reached on run 14 at the slow
-corner with extracted parasitics. The fast corner was not measured with
-extraction in this run.
+The following table gives the mean insertion reached on run 14 with
+extracted parasitics: at SS from the project's skew script (data
+registers), and at FF from signoff's clocks check (its mean clock
+arrival). The bands apply at SS.
 
-========  ==========  ===================  =======================
-clock     target      band (5%)            reached
-========  ==========  ===================  =======================
-clk_dfe   350 ps      332.5 to 367.5 ps    358.7 ps
-clk_trk   420 ps      399.0 to 441.0 ps    407.0 ps
-clk_io    420 ps      399.0 to 441.0 ps    405.1 ps
-pclk      none        none                 353.8 ps (placement)
-========  ==========  ===================  =======================
+========  ==========  ===================  ==========  ==========
+clock     target      band (5%)            SS          FF
+========  ==========  ===================  ==========  ==========
+clk_dfe   350 ps      332.5 to 367.5 ps    358.7 ps    223.3 ps
+clk_trk   420 ps      399.0 to 441.0 ps    407.0 ps    256.5 ps
+clk_io    420 ps      399.0 to 441.0 ps    405.1 ps    256.8 ps
+pclk      none        none                 351.7 ps    225.1 ps
+========  ==========  ===================  ==========  ==========
 
-Each mean lies inside its band. pclk's tree is brought near clk_dfe's insertion, so that in
-shift mode the APB outputs leave with the other registers.
+pclk's figures are signoff's at both corners. Each mean lies inside its
+band. pclk's tree is brought near clk_dfe's insertion, so that in shift
+mode the APB outputs leave with the other registers.
 
 Every reset by ``rst_n`` needs one ``div_sync`` pulse, timed as in section 3.3
 of the block specification, and the neighbours' dividers must load on the same
@@ -117,3 +119,18 @@ all), so the drop below is pessimistic against that assumption. With each rail f
 static drop at SS is 1.73% on VDD (10.9 mV) and 1.30% on VSS (8.2 mV),
 both at weight macros (run 14). That is 58% and 43% of the block's 3%
 limit; the drop of the chip's own grid comes on top.
+
+6. Open items
+=============
+
+The following are open on the release database (run 14):
+
+- The Liberty models have no arcs for the ports on clk_io, and some
+  arcs are up to 24 ps optimistic against the database (section 4).
+- Hold at FF has 1.7 ps (func) and 1.6 ps (shift) to spare, both on
+  scan-input paths; the chip's scan_in drivers should not arrive earlier
+  than the block's mean clock arrival.
+- The fakeram macros have typical-only Liberty: the paths that touch
+  them, the macros' power and the static drop are estimates.
+- The timing loop under-corrects a positive mu (design review S8); the
+  fix needs one more sample of look-ahead and is not part of release 1.0.

@@ -153,3 +153,47 @@ shift  hold   FF         -9.5
 The drop is 1.73% on VDD (10.9 mV) and 1.30% on VSS (8.2 mV) at SS, power
 120.0 mW, clock slew at TT 52.0 ps, the deck ran 258 rules with no
 marker, and gatesim passes 24 of 24 runs on both netlists.
+
+Run 14
+------
+
+`make signoff` from a clean checkout of cd5ab0d ran `signoff run` in full
+inside the target (337 s to the slack check, about 26 minutes in all, 8
+jobs) and ended::
+
+   FAIL  slack        42 of 44 items passed, 337 s
+           fail pending/hold/shift/FF: nothing fails under the pending row ulbf:slack:hold/shift/FF: remove the row
+           fail pending/hold/shift/TT: nothing fails under the pending row ulbf:slack:hold/shift/TT: remove the row
+   SIGNOFF FAIL ulbf (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed on the design; the two rows of run 12's shift-mode
+misses had nothing left under them.  With signoff/pending emptied (commit
+47c1d8e), `signoff run signoff/ulbf.toml --record` on the same database
+wrote runs/signoff.csv and ended::
+
+   SIGNOFF PASS ulbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====  =====  =========  =========
+mode   check  corner     slack
+=====  =====  =========  =========
+func   setup  SS         +28.0
+func   setup  TT         +161.1
+func   setup  FF         +213.0
+func   hold   SS         +8.5
+func   hold   TT         +7.8
+func   hold   FF         +1.7
+shift  setup  SS         +4157.7
+shift  setup  TT         +4317.0
+shift  setup  FF         +4397.9
+shift  hold   SS         +8.5
+shift  hold   TT         +8.7
+shift  hold   FF         +1.6
+=====  =====  =========  =========
+
+The drop is 1.73% on VDD (10.9 mV) and 1.30% on VSS (8.2 mV) at SS, power
+120.0 mW on the workload at SS, clock slew at TT 49.6 ps, no pin over
+the slew or capacitance limits (worst slew 301.5 ps at SS against 320
+ps), the deck ran 258 rules with no marker that the check judges, and
+gatesim passes 24 of 24 runs on both netlists.  The run inside `make
+signoff` and the --record run read the same database and gave the same
+slack on every item.

@@ -10,65 +10,64 @@ scan and pin scripts.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed block of run 12, signal wires only: the notch
+The picture shows the routed block of run 14, signal wires only: the notch
 in the north-east is kept free for the framer, the twelve tracking macros
 sit along the north edge and the north part of the west edge, and the
 eight weight macros face their MACs in the west-centre.
 
-**Status: not signed off.** Run 12 is the first `make signoff` from a
-clean checkout. It takes the frozen RTL to GDS on the outline of the
-specification's limit (50,439 um2), with detailed routing clean (no router
-marker, no DRC marker) and `signoff run` in full in both modes. The target
-itself stopped in the routed ECO stage, whose session had also written a
-database without most of its detailed wires; the run was finished from
-the detailed router's database with the committed final, views and
-sign-off steps ([runs/run12.rst](runs/run12.rst)). The static drop (1.73%
-on VDD) and clk_dfe's insertion now meet their targets. Two targets are
-still missed: shift-mode hold at one scan input endpoint (-9.5 ps at FF,
--4.9 ps at TT) and clk_trk's mean insertion (398.3 ps, 0.7 ps under its
-band). Each stands in [signoff/pending](signoff/pending) with its figure
-and cause. The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-Release 1.0 is not made: the release run on run 12 and what it misses are
-in [runs/release_1_0.rst](runs/release_1_0.rst).
+**Status: signed off (SIGNOFF PASS), Release 1.0 at commit c4abe83.**
+Run 14 is one `make signoff` as a single target from a clean checkout
+(build/ empty) of commit `cd5ab0d`. It takes the frozen RTL to GDS on the
+outline of the specification's limit (50,439 um2) with no global-route
+overflow, no router or DRC marker and nothing to repair at the routed
+check, and every own script passes. Its own `signoff run` failed only on
+two pending rows of run 12's misses, which had nothing left under them;
+with the rows removed (commit `47c1d8e`), `signoff run --record` and then
+`signoff run --release` on the same database give SIGNOFF PASS
+([runs/release_1_0.rst](runs/release_1_0.rst),
+[runs/run14.rst](runs/run14.rst)). A second clean `make signoff` with the
+emptied pending list has not been run. The RTL is frozen
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ## Targets and results
 
-The routed figures come from run 12 of [runs/README.rst](runs/README.rst):
+The routed figures come from run 14 of [runs/README.rst](runs/README.rst):
 the RTL of commit `bd1a8c4`, synthesized, placed, clock-tree, global- and
-detail-routed by the committed flow ([runs/run12.rst](runs/run12.rst)).
-*signoff 12* is `signoff run signoff/ulbf.toml --record` in full on its GDS
-([runs/signoff.rst](runs/signoff.rst)); *own 12* is the project's own
-scripts on the same database (`make clock-check slvt-share utilization
-crossings scan-shift check-routed`). *bench*, *coverage* and *mutants* are
-signoff's checks of those names within *signoff 12*.
+detail-routed by the committed flow in one `make signoff`
+([runs/run14.rst](runs/run14.rst)). *signoff 14* is `signoff run
+signoff/ulbf.toml` in full inside that target, whose slack figures the
+`--record` and `--release` runs on the same database repeat
+([runs/signoff.rst](runs/signoff.rst)); *own 14* is the project's own
+scripts inside the same target. *bench*, *coverage* and *mutants* are
+signoff's checks of those names within *signoff 14*.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF, extracted, 5% OCV | >= 0 | +27.3 / +160.0 / +212.0 ps | signoff 12 |
-| hold, func, SS / TT / FF | >= 0 | +9.9 / +8.3 / +2.0 ps | signoff 12 |
-| setup, shift, SS | >= 0 | +4,159.6 ps | signoff 12 |
-| hold, shift, SS / TT / FF | >= 0 | +1.2 / -4.9 / -9.5 ps (scan_in[1], 1 endpoint at TT, 3 at FF) | signoff 12 |
-| crossing table, func and shift, SS and FF | no negative slack | no negative slack in any group ([doc/crossings.rst](doc/crossings.rst)) | own 12 |
-| mean insertion delay, SS, extracted | 350 ps clk_dfe, 420 ps clk_trk and clk_io, each within 5% | 359.9 / 398.3 / 405.0 ps (clk_trk 0.7 ps under its band) | own 12 |
-| skew within a domain, data registers | <= 80 ps | 30.3 / 52.8 / 31.9 ps (clk_dfe / clk_trk / clk_io) | own 12 |
-| skew at crossing register pairs | <= 80 ps | worst -67.3 ps over 19,816 pairs | own 12 |
-| clock slew | <= 60 ps | 52.0 ps (TT) | signoff 12 |
-| slew, capacitance, fanout | within the limits | met | signoff 12 |
-| static IR drop per rail, SS, pad feed points | <= 3% | 1.73% VDD (10.9 mV), 1.30% VSS (8.2 mV) | signoff 12 |
-| power, workload, SS | none | 120.0 mW (macros 91.2 mW, estimate) | signoff 12 |
-| utilization of the L-shaped core, routed | 54% (53 to 55%) | 54.07% | own 12 |
-| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 12 |
-| SLVT share | <= 32% of cells | 26.13% | own 12 |
-| routing | no router marker, no DRC beyond a stock block's | 0 router markers, 0 DRC markers | signoff 12 |
-| scan chains | 8 chains, shift through every chain | 8 chains, 9,787 flops, all shift at their lengths on the final netlist | own 12 |
+| setup, func, SS / TT / FF, extracted, 5% OCV | >= 0 | +28.0 / +161.1 / +213.0 ps | signoff 14 |
+| hold, func, SS / TT / FF | >= 0 | +8.5 / +7.8 / +1.7 ps | signoff 14 |
+| setup, shift, SS | >= 0 | +4,157.7 ps | signoff 14 |
+| hold, shift, SS / TT / FF | >= 0 | +8.5 / +8.7 / +1.6 ps | signoff 14 |
+| crossing table, func and shift, SS and FF | no negative slack | no negative slack in any group ([doc/crossings.rst](doc/crossings.rst)) | own 14 |
+| mean insertion delay, SS, extracted | 350 ps clk_dfe, 420 ps clk_trk and clk_io, each within 5% | 358.7 / 407.0 / 405.1 ps | own 14 |
+| skew within a domain, data registers | <= 80 ps | 29.5 / 53.7 / 32.2 ps (clk_dfe / clk_trk / clk_io) | own 14 |
+| skew at crossing register pairs | <= 80 ps | worst -79.2 ps over 19,816 pairs | own 14 |
+| clock slew | <= 60 ps | 49.6 ps (TT) | signoff 14 |
+| slew, capacitance, fanout | within the limits | met (worst slew 301.5 ps against 320 ps) | signoff 14 |
+| static IR drop per rail, SS, pad feed points | <= 3% | 1.73% VDD (10.9 mV), 1.30% VSS (8.2 mV) | signoff 14 |
+| power, workload, SS | none | 120.0 mW (macros 91.2 mW, estimate) | signoff 14 |
+| utilization of the L-shaped core, routed | 54% (53 to 55%) | 54.06% | own 14 |
+| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 14 |
+| SLVT share | <= 32% of cells | 26.14% | own 14 |
+| routing | no router marker, no DRC beyond a stock block's | 0 router markers, 0 DRC markers | signoff 14 |
+| scan chains | 8 chains, shift through every chain | 8 chains, 9,787 flops, all shift at their lengths on the final netlist | own 14 |
 | sustained throughput | >= 8.0 products per beam per 10 clk_dfe cycles | 8.000 | bench |
 | antenna sample to beam sample | <= 81.4 ns | 78.1 ns | bench |
 | symbol end to new tracking words | <= 64 samples | 59.2 samples | bench |
-| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 12 |
+| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 14 |
 | line and branch coverage | >= 90% | 99.3% / 99.0% | coverage |
 | mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 16 of 20 | mutants |
-| size | about 105,000 synthesized cells and 107,000 placed instances at four beams (corrected plan; the first estimate of 50,000 was two times low) | 105,331 synthesized cells, 106,271 placed standard cells | signoff 12 |
-| sign-off in func and shift | SIGNOFF PASS | not reached: slack open (shift-mode hold) and clk_trk insertion (runs/signoff.rst) | signoff 12 |
+| size | about 105,000 synthesized cells and 107,000 placed instances at four beams (corrected plan; the first estimate of 50,000 was two times low) | 105,331 synthesized cells, 106,230 placed standard cells | signoff 14 |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS with --record and --release on run 14's database; FAIL inside `make signoff` only on two stale pending rows (runs/signoff.rst) | signoff 14 |
 
 Figures that rest on the fakeram macros, whose Liberty is typical only, are
 estimates, and so are the power and the drop, which take the macros'
@@ -90,38 +89,50 @@ Closed:
   on the routed netlist, scan shift through every chain, clock insertion
   and skew, SLVT share, routed utilization, the crossing table
   ([doc/crossings.rst](doc/crossings.rst)) and the hand-off LEF's pins.
-- Routing and DRC clean on runs 11 and 12; shift-mode hold between the
+- Routing and DRC clean on runs 11, 12 and 14; shift-mode hold between the
   trees and on the APB outputs met at the cause (scan delay cells matched
   to the divider path, pclk tree at clk_dfe's insertion).
 - Static drop: the weight macros' own grid (M6 and M7 at about half the
   core pitch) took the worst VDD node from 3.39% (run 11) to 1.73%.
-- clk_dfe's mean insertion inside its band (359.9 ps).
+- Clock insertion: every mean inside its band on run 14 (358.7, 407.0
+  and 405.1 ps).
+- Shift-mode hold at every corner on run 14. Run 12's last miss lay behind
+  a clock gate: OpenSTA passes no edge through an ICG whose SE is held at
+  1, so the flow's shift sessions had left the gated registers unclocked.
+  They now hold SE at the scan flops (flow/shift_session.tcl).
+- One `make signoff` from a clean checkout runs through to GDS, views,
+  sign-off and every own script (run 14).
 
-Open (each is also in [signoff/pending](signoff/pending),
-[doc/design_review.rst](doc/design_review.rst) or [runs/](runs/README.rst)):
+Open (each is also in [doc/design_review.rst](doc/design_review.rst),
+[doc/integration.rst](doc/integration.rst) or [runs/](runs/README.rst);
+signoff/pending is empty):
 
-- Shift-mode hold at scan_in[1] into a loop-control scan flop: -9.5 ps at
-  FF (3 endpoints) and -4.9 ps at TT. The repair at global route and the
-  routed check read that endpoint 15 to 20 ps more optimistic than
-  sign-off; the shift repair margin is now 30 ps for the next run.
-- clk_trk's mean insertion is 398.3 ps, 0.7 ps under its band (clk_dfe
-  and clk_io are in theirs); its tree target is now 4 ps higher.
+- `make signoff` itself ended SIGNOFF FAIL on run 14, only because two
+  pending rows of run 12's misses, committed before the run, had nothing
+  left under them. SIGNOFF PASS comes from the `--record` and `--release`
+  runs on the same database after the rows were removed; a clean
+  `make signoff` at the emptied pending list has not been run.
+- Thin margins: hold at FF +1.7 ps (func) and +1.6 ps (shift), both on
+  scan-input paths; crossing register pairs at -79.2 ps against 80 ps.
 - The routed repair path of flow/eco.tcl lost most detailed wires in run
-  12, so `make eco` now only checks the routed database and stops where a
-  repair would be needed. A routed repair is not available.
-- `make signoff` did not complete as one target on run 12 (it stopped in
-  the routed ECO stage, since fixed); the rest was run from the detailed
-  router's database with the committed steps.
+  12, so `make eco` only checks the routed database; where it finds a
+  miss, `make signoff` goes on from the router's database and fails. A
+  routed repair is not available.
 - The Liberty views have no arcs for the ports on clk_io (`ant_`, `sc_`,
   `beam_`), because the model writer relates arcs only to clocks on
-  ports; their budgets are in [doc/integration.rst](doc/integration.rst).
+  ports, and some arcs are up to 24 ps optimistic (`make port-arcs`
+  fails, 10 of 16, a listed miss); the clk_io ports' budgets are in
+  [doc/integration.rst](doc/integration.rst).
 - Size: about twice the first estimate; the corrected planned size is
   about 105,000 synthesized cells and 107,000 placed instances at four beams.
 - Mutants: seven survivors of signoff's draw, five of them now caught by
   RTL-only bench assertions (`make bench-units`), each explained in
   [runs/mutants.rst](runs/mutants.rst).
 - Timing loop: a positive mu is under-corrected (review S8); the model's
-  convergence test is kept as an expected failure.
+  convergence test is kept as an expected failure. Review rows R7, S2 and
+  S3 stay open as listed there.
+- The fakeram macros have typical-only Liberty: paths through them, macro
+  power and the drop are estimates.
 
 ## Using it
 
@@ -135,12 +146,12 @@ Verilog and Python 3. All of them are installed on the project's machines.
 | `make ci` | the test command: model tests, case check, four-state checks and their faults, bench, mutants and coverage, flow through placement, floorplan check with its bad inputs, signoff's early run |
 | `make bench` | signoff's lock, design and bench checks |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow` |
-| `make signoff` | from a clean checkout: the flow to global route, the shift- and func-mode repair at global route, detailed route, the routed check (`make eco`), GDS, the hand-off views, `signoff run` in full and the own checks with their bad inputs (run 12 stopped in the routed check, since fixed, and was finished by hand) |
+| `make signoff` | from a clean checkout: the flow to global route, the shift- and func-mode repair at global route, detailed route, the routed check (`make eco`), GDS, the hand-off views, `signoff run` in full and the own checks with their bad inputs; a miss found by the routed check fails the target but does not stop it (run 14 ran through) |
 | `make views` | GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, and both modes' constraints into `build/views`, one corner a session |
 | `make port-arcs` | a few port arcs of the Liberty views against the database at SS and FF |
 | `make redo-cts`, `redo-grt`, `redo-route`, `redo-final` | one stage again from the saved database before it |
 | `make grt-repair` | hold repair in shift, then setup and hold in func, on the global-routed database before detailed routing |
-| `make eco` | timing and slew checks of both modes on the routed database with extracted parasitics; passes the database on unchanged or stops where a repair would be needed (run12.rst) |
+| `make eco` | timing and slew checks of both modes on the routed database with extracted parasitics (shift mode with SE held at the scan flops); passes the database on unchanged or stops where a repair would be needed (run12.rst) |
 | `make check-floorplan`, `check-routed` | floorplan, pin, macro, supply, layer and scan targets on the placed or routed database |
 | `make scan-shift`, `clock-check`, `slvt-share`, `utilization`, `crossings` | the own scripts on the final netlist and database; `scan-shift-fault`, `clocks-fault` and `crossings-fault` run their bad inputs, which must fail |
 | `make fourstate`, `fourstate-netlist` | the two four-state simulations of the RTL, and the divider alignment on the routed netlist with the kit's cell models |
