@@ -48,9 +48,12 @@ ulbf:slack:hold/shift/TT: "nothing fails under the pending row".
 
    SIGNOFF PASS ulbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-`--release` (c4abe83)::
+`--release` (c4abe83, about 28 minutes, 8 jobs)::
 
-   RELEASE_VERDICT
+   SIGNOFF PASS ulbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+record passes 18 of 18 against the runs/signoff.csv of the --record run,
+and slack 42 of 42.
 
 The own scripts inside `make signoff`: model tests, case check,
 four-state reset and clock runs on the RTL and the divider alignment on
