@@ -34,6 +34,7 @@ run  netlist             box (um)    stage       WNS          TNS         hold W
 13   final RTL, 4 beams  224.532     global rt.  +6.9 ps      0           +10.0 ps  0         n/a     55.42%, stopped
 14   final RTL, 4 beams  224.532     global rt.  +7.5 ps      0           +10.0 ps  0         n/a     54.06%
 14   final RTL, 4 beams  224.532     sign-off    +28.0 ps     0           +1.6 ps   n/a       0+0     54.06%
+15   final RTL, 4 beams  224.532     sign-off    +28.0 ps     0           +1.6 ps   n/a       0+0     54.06%
 ===  ==================  ==========  ==========  ===========  ==========  ========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
@@ -99,10 +100,11 @@ The records are as follows.
   the macros onto the M4 tracks (runs 8 to 10).
 - signoff.rst: the full sign-off run on run 10, with runs/signoff.csv.
 - rtl_freeze.rst: the RTL freeze and the die area at 54% utilization.
-- run11.rst, run12.rst and run14.rst: the runs to GDS on the locked
+- run11.rst, run12.rst, run14.rst and run15.rst: the runs to GDS on the locked
   outline; run13.rst: the stopped run 13 and the clock-gate cause of the
   shift-mode miss.
-- The routed picture is routed.png (``make image-routed``), of run 14.
+- The routed picture is routed.png (``make image-routed``), of run 14;
+  run 15's database gives the same picture pixel for pixel.
 
 The floorplan check's bad inputs are in tests/cases/floorplan_*.tcl.
 ``make check-floorplan-cases`` runs each on the placed database and fails
@@ -150,3 +152,9 @@ worst hold over both modes (shift mode at FF, +1.6 ps; functional hold
 is +1.7 ps at FF).  Sign-off inside the target failed only on two pending
 rows with nothing left under them; after their removal the runs on the
 same database give SIGNOFF PASS (signoff.rst, release_1_0.rst).
+
+Run 15 is ``make signoff`` from a clean checkout of 47adee3, with
+signoff/pending empty and the flow inputs of run 14 (run15.rst).  Its
+final database is run 14's bit for bit, so its row repeats run 14's;
+this time the target's own ``signoff run`` ends SIGNOFF PASS and the
+target exits with status 0.

@@ -34,6 +34,12 @@ commit itself, which would take about three and a half hours.  The
 release commit's flow inputs equal those of cd5ab0d, but that equality
 is what stands in for the run.
 
+Added after the release: run 15 (runs/run15.rst) is that clean
+`make signoff`, at commit 47adee3, whose flow inputs equal those of the
+release commit (the commits between change only documents and records).  It
+ends SIGNOFF PASS inside the target, with exit status 0, and its final
+database is run 14's bit for bit.
+
 2. Verdicts
 -----------
 
@@ -122,7 +128,9 @@ clk_io ports' budgets are in the integration notes.
 
 - The release verdict rests on run 14's `make signoff` at cd5ab0d and
   the sign-off runs at later commits on its database, not on a
-  `make signoff` of the release commit (section 1).
+  `make signoff` of the release commit (section 1).  Run 15, added
+  after the release, is that run at a commit with the same flow inputs,
+  and ends SIGNOFF PASS by itself.
 - The routed check does not repair; a miss there fails `make signoff`.
 - The Liberty models' missing clk_io arcs and optimistic arcs (section 5).
 - The fakeram macros have typical-only Liberty: paths through them, the

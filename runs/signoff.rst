@@ -197,3 +197,19 @@ ps), the deck ran 258 rules with no marker that the check judges, and
 gatesim passes 24 of 24 runs on both netlists.  The run inside `make
 signoff` and the --record run read the same database and gave the same
 slack on every item.
+
+Run 15
+------
+
+`make signoff` from a clean checkout of 47adee3, with signoff/pending
+empty, ran `signoff run` in full inside the target (8 jobs, about 25
+minutes) and ended::
+
+   PASS  slack        42 of 42 items passed, 320 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ulbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 15's final database is run 14's bit for bit, and every slack item,
+the drop, power, clock slew and electrical figure repeats run 14's table
+above.  `signoff run --record` on it wrote a runs/signoff.csv identical
+to the committed one (SIGNOFF PASS, 28 passed; runs/run15.rst).

@@ -10,64 +10,65 @@ scan and pin scripts.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed block of run 14, signal wires only: the notch
+The picture shows the routed block of run 14, signal wires only (run 15's
+database is the same bit for bit, and its picture the same pixel for
+pixel): the notch
 in the north-east is kept free for the framer, the twelve tracking macros
 sit along the north edge and the north part of the west edge, and the
 eight weight macros face their MACs in the west-centre.
 
-**Status: signed off (SIGNOFF PASS), Release 1.0 at commit c4abe83.**
-Run 14 is one `make signoff` as a single target from a clean checkout
-(build/ empty) of commit `cd5ab0d`. It takes the frozen RTL to GDS on the
-outline of the specification's limit (50,439 um2) with no global-route
-overflow, no router or DRC marker and nothing to repair at the routed
-check, and every own script passes. Its own `signoff run` failed only on
-two pending rows of run 12's misses, which had nothing left under them;
-with the rows removed (commit `47c1d8e`), `signoff run --record` and then
-`signoff run --release` on the same database give SIGNOFF PASS
-([runs/release_1_0.rst](runs/release_1_0.rst),
-[runs/run14.rst](runs/run14.rst)). A second clean `make signoff` with the
-emptied pending list has not been run. The RTL is frozen
+**Status: signed off (SIGNOFF PASS) by one clean `make signoff`.**
+Run 15 is `make signoff` as a single target from a clean checkout
+(build/ empty) of commit `47adee3`, with signoff/pending empty. It takes
+the frozen RTL to GDS on the outline of the specification's limit
+(50,439 um2) with no global-route overflow, no router or DRC marker and
+nothing to repair at the routed check; its own `signoff run` in full ends
+SIGNOFF PASS (29 passed), every own script passes, and the target exits
+with status 0 ([runs/run15.rst](runs/run15.rst)). Its final database is
+that of run 14 bit for bit. Release 1.0 (commit c4abe83) was signed off
+earlier by `signoff run --release` on run 14's database
+([runs/release_1_0.rst](runs/release_1_0.rst)). The RTL is frozen
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ## Targets and results
 
-The routed figures come from run 14 of [runs/README.rst](runs/README.rst):
+The routed figures come from run 15 of [runs/README.rst](runs/README.rst):
 the RTL of commit `bd1a8c4`, synthesized, placed, clock-tree, global- and
 detail-routed by the committed flow in one `make signoff`
-([runs/run14.rst](runs/run14.rst)). *signoff 14* is `signoff run
-signoff/ulbf.toml` in full inside that target, whose slack figures the
-`--record` and `--release` runs on the same database repeat
-([runs/signoff.rst](runs/signoff.rst)); *own 14* is the project's own
+([runs/run15.rst](runs/run15.rst)); run 14 gave the same database and
+figures ([runs/run14.rst](runs/run14.rst)). *signoff 15* is `signoff run
+signoff/ulbf.toml` in full inside that target
+([runs/signoff.rst](runs/signoff.rst)); *own 15* is the project's own
 scripts inside the same target. *bench*, *coverage* and *mutants* are
-signoff's checks of those names within *signoff 14*.
+signoff's checks of those names within *signoff 15*.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF, extracted, 5% OCV | >= 0 | +28.0 / +161.1 / +213.0 ps | signoff 14 |
-| hold, func, SS / TT / FF | >= 0 | +8.5 / +7.8 / +1.7 ps | signoff 14 |
-| setup, shift, SS | >= 0 | +4,157.7 ps | signoff 14 |
-| hold, shift, SS / TT / FF | >= 0 | +8.5 / +8.7 / +1.6 ps | signoff 14 |
-| crossing table, func and shift, SS and FF | no negative slack | no negative slack in any group ([doc/crossings.rst](doc/crossings.rst)) | own 14 |
-| mean insertion delay, SS, extracted | 350 ps clk_dfe, 420 ps clk_trk and clk_io, each within 5% | 358.7 / 407.0 / 405.1 ps | own 14 |
-| skew within a domain, data registers | <= 80 ps | 29.5 / 53.7 / 32.2 ps (clk_dfe / clk_trk / clk_io) | own 14 |
-| skew at crossing register pairs | <= 80 ps | worst -79.2 ps over 19,816 pairs | own 14 |
-| clock slew | <= 60 ps | 49.6 ps (TT) | signoff 14 |
-| slew, capacitance, fanout | within the limits | met (worst slew 301.5 ps against 320 ps) | signoff 14 |
-| static IR drop per rail, SS, pad feed points | <= 3% | 1.73% VDD (10.9 mV), 1.30% VSS (8.2 mV) | signoff 14 |
-| power, workload, SS | none | 120.0 mW (macros 91.2 mW, estimate) | signoff 14 |
-| utilization of the L-shaped core, routed | 54% (53 to 55%) | 54.06% | own 14 |
-| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 14 |
-| SLVT share | <= 32% of cells | 26.14% | own 14 |
-| routing | no router marker, no DRC beyond a stock block's | 0 router markers, 0 DRC markers | signoff 14 |
-| scan chains | 8 chains, shift through every chain | 8 chains, 9,787 flops, all shift at their lengths on the final netlist | own 14 |
+| setup, func, SS / TT / FF, extracted, 5% OCV | >= 0 | +28.0 / +161.1 / +213.0 ps | signoff 15 |
+| hold, func, SS / TT / FF | >= 0 | +8.5 / +7.8 / +1.7 ps | signoff 15 |
+| setup, shift, SS | >= 0 | +4,157.7 ps | signoff 15 |
+| hold, shift, SS / TT / FF | >= 0 | +8.5 / +8.7 / +1.6 ps | signoff 15 |
+| crossing table, func and shift, SS and FF | no negative slack | no negative slack in any group ([doc/crossings.rst](doc/crossings.rst)) | own 15 |
+| mean insertion delay, SS, extracted | 350 ps clk_dfe, 420 ps clk_trk and clk_io, each within 5% | 358.7 / 407.0 / 405.1 ps | own 15 |
+| skew within a domain, data registers | <= 80 ps | 29.5 / 53.7 / 32.2 ps (clk_dfe / clk_trk / clk_io) | own 15 |
+| skew at crossing register pairs | <= 80 ps | worst -79.2 ps over 19,816 pairs | own 15 |
+| clock slew | <= 60 ps | 49.6 ps (TT) | signoff 15 |
+| slew, capacitance, fanout | within the limits | met (worst slew 301.5 ps against 320 ps) | signoff 15 |
+| static IR drop per rail, SS, pad feed points | <= 3% | 1.73% VDD (10.9 mV), 1.30% VSS (8.2 mV) | signoff 15 |
+| power, workload, SS | none | 120.0 mW (macros 91.2 mW, estimate) | signoff 15 |
+| utilization of the L-shaped core, routed | 54% (53 to 55%) | 54.06% | own 15 |
+| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 15 |
+| SLVT share | <= 32% of cells | 26.14% | own 15 |
+| routing | no router marker, no DRC beyond a stock block's | 0 router markers, 0 DRC markers | signoff 15 |
+| scan chains | 8 chains, shift through every chain | 8 chains, 9,787 flops, all shift at their lengths on the final netlist | own 15 |
 | sustained throughput | >= 8.0 products per beam per 10 clk_dfe cycles | 8.000 | bench |
 | antenna sample to beam sample | <= 81.4 ns | 78.1 ns | bench |
 | symbol end to new tracking words | <= 64 samples | 59.2 samples | bench |
-| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 14 |
+| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 15 |
 | line and branch coverage | >= 90% | 99.3% / 99.0% | coverage |
 | mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 16 of 20 | mutants |
-| size | about 105,000 synthesized cells and 107,000 placed instances at four beams (corrected plan; the first estimate of 50,000 was two times low) | 105,331 synthesized cells, 106,230 placed standard cells | signoff 14 |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS with --record and --release on run 14's database; FAIL inside `make signoff` only on two stale pending rows (runs/signoff.rst) | signoff 14 |
+| size | about 105,000 synthesized cells and 107,000 placed instances at four beams (corrected plan; the first estimate of 50,000 was two times low) | 105,331 synthesized cells, 106,230 placed standard cells | signoff 15 |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS inside one clean `make signoff` (29 passed, record 18 of 18) | signoff 15 |
 
 Figures that rest on the fakeram macros, whose Liberty is typical only, are
 estimates, and so are the power and the drop, which take the macros'
@@ -89,7 +90,7 @@ Closed:
   on the routed netlist, scan shift through every chain, clock insertion
   and skew, SLVT share, routed utilization, the crossing table
   ([doc/crossings.rst](doc/crossings.rst)) and the hand-off LEF's pins.
-- Routing and DRC clean on runs 11, 12 and 14; shift-mode hold between the
+- Routing and DRC clean on runs 11, 12, 14 and 15; shift-mode hold between the
   trees and on the APB outputs met at the cause (scan delay cells matched
   to the divider path, pclk tree at clk_dfe's insertion).
 - Static drop: the weight macros' own grid (M6 and M7 at about half the
@@ -101,17 +102,14 @@ Closed:
   1, so the flow's shift sessions had left the gated registers unclocked.
   They now hold SE at the scan flops (flow/shift_session.tcl).
 - One `make signoff` from a clean checkout runs through to GDS, views,
-  sign-off and every own script (run 14).
+  sign-off and every own script and ends SIGNOFF PASS with exit status 0
+  (run 15, with the pending list empty; run 14 had ended FAIL only on two
+  stale pending rows).
 
 Open (each is also in [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst) or [runs/](runs/README.rst);
 signoff/pending is empty):
 
-- `make signoff` itself ended SIGNOFF FAIL on run 14, only because two
-  pending rows of run 12's misses, committed before the run, had nothing
-  left under them. SIGNOFF PASS comes from the `--record` and `--release`
-  runs on the same database after the rows were removed; a clean
-  `make signoff` at the emptied pending list has not been run.
 - Thin margins: hold at FF +1.7 ps (func) and +1.6 ps (shift), both on
   scan-input paths; crossing register pairs at -79.2 ps against 80 ps.
 - The routed repair path of flow/eco.tcl lost most detailed wires in run
