@@ -104,6 +104,25 @@ A STATUS bit is set by its event and cleared by writing 1 to it. An event in
 the same cycle as the clearing write leaves the bit set. PARITY, MU_SAT and
 OVERFLOW have one bit per beam, beam 0 in the lowest bit.
 
+MU, MU_INIT and the timing loop words use one meaning since release 1.1. The
+beam sample y[n] is the antenna combination resampled at n - 0.5 + mu
+(section 4.5 of the block specification), with mu = MU[15:0] / 65536 in
+[-0.5, 0.5). At mu = 0 the beam signal therefore lies a fixed half sample
+(4.07 ns) behind the antenna timing, and the antenna-to-beam latency figure
+includes that half sample. The fractional delay seen by the signal is about
+1.245 times mu near the centre and approaches mu at the ends (-0.5 at
+mu = -0.5, +0.49 at mu = 0.49). In release 1.0, mu gave x(n + mu), so the
+same MU_INIT word gives a beam signal half a sample later in release 1.1.
+
+The timing loop locks the correlation peak half a sample after the expected
+symbol end. MU_SAT is set when a timing step saturates at the ends of the
+range, as before, and the words still apply at symbol index 48. PEAK is the
+largest correlation magnitude of the window, and because the interpolation
+at mu = 0 lies half way between samples and attenuates the band edges, PEAK
+reads about 20% lower at mu = 0 than near the ends of the range for the same
+input. The recommended loop gains are KP_T = 15 and KI_T = 5 (block
+specification, section 4.6).
+
 The weight window decodes ``apb_paddr[10:9]`` as the beam, ``apb_paddr[8]`` as
 the bank and ``apb_paddr[7:2]`` as the word (set * 8 + antenna). Reads return
 the 21-bit word in [20:0].

@@ -309,25 +309,46 @@ At a beam's start sample the history is zero, the NCO phase is 0, the words
 in use are MU_INIT and INC_INIT, the fill counters and the correlation sum are
 0, and no output is produced.
 
-**Farrow resampler.** The output y[n] = x(n + mu), with mu in [-0.5, 0.5)
-samples and nominal timing at mu = 0. It is the cubic Lagrange interpolant on
-x[n-2], x[n-1], x[n] and x[n+1], computed once x[n+1] has arrived, so the
-resampler looks ahead by one sample. mu is the 16-bit two's-complement word m,
-with mu = m / 65536. Per component (I and Q separately), with xm2 = x[n-2],
-xm1 = x[n-1], x0 = x[n] and x1 = x[n+1]:
+**Farrow resampler.** The output y[n] = x(n - 0.5 + mu), with mu in
+[-0.5, 0.5) samples and nominal timing at mu = 0, half way between x[n-1]
+and x[n]. The interpolation point therefore always lies in the central
+interval of the cubic Lagrange interpolant on x[n-2], x[n-1], x[n] and
+x[n+1], which is computed once x[n+1] has arrived, so the resampler looks
+ahead by one sample. mu is the 16-bit two's-complement word m, with
+mu = m / 65536, and the Horner variable is s = 2 mu = m / 32768. Per
+component (I and Q separately), with xm2 = x[n-2], xm1 = x[n-1], x0 = x[n]
+and x1 = x[n+1]:
 
 .. code-block:: text
 
    a  = (x1 - xm2) + 3 * (xm1 - x0)
-   b  = 3 * (xm1 + x1 - 2 * x0)
-   c  = xm2 - 6 * xm1 + 3 * x0 + 2 * x1
-   h1 = b + ((m * a) >>> 16)
-   h2 = c + ((m * h1) >>> 16)
-   h3 = (m * h2) >>> 16
-   y  = sat16( x0 + ((h3 * 10923 + 32768) >>> 16) )
+   e  = (xm2 + x1) - (xm1 + x0)
+   d  = x0 - xm1
+   h1 = 3 * e + ((m * a) >>> 15)
+   h2 = 24 * d - a + ((m * h1) >>> 15)
+   h3 = -3 * e + ((m * h2) >>> 15)
+   y  = sat16( ((24 * (xm1 + x0) + h3) * 43691 + 2^20) >>> 21 )
 
-a, b and c are six times the Horner coefficients, and 10923 / 65536
-approximates 1/6. For m = 0 the output is x0 exactly.
+24 (xm1 + x0) + h3 is 48 times the interpolant about n - 0.5, and
+43691 / 2^21 approximates 1/48. Against the exact interpolant the output is
+within 0.8 LSB. For m = -32768 the output is xm1 exactly, and a constant
+input is reproduced exactly for every m. In release 1.0 the interpolant was
+evaluated at x(n + mu), so a positive mu fell in the outer interval between
+x[n] and x[n+1], where the occupied band saw only about 0.28 of the delay
+asked for.
+
+The fractional delay that the occupied band sees is not linear in mu. The
+table below gives it for the band of the testbench's symbols.
+
+======= ======= ======= ======= ======= ======= ======= ======= =======
+mu      -0.5    -0.375  -0.25   -0.125  0       0.125   0.25    0.375   0.49
+delay   -0.5000 -0.4040 -0.2891 -0.1525 0.0000  0.1525  0.2891  0.4040  0.4929
+======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Near the centre the delay is about 1.245 times mu, and near the ends it
+approaches mu. At mu = 0 the interpolant attenuates the band edges, so the
+beam's power, and PEAK with it, reads about 20% lower there than near the
+ends of the range.
 
 **NCO derotator.** The phase phi is a 32-bit word in turns times 2^32. Output
 sample n is z[n] = y[n] * exp(-j * 2 * pi * phi[n] / 2^32), and then
@@ -372,7 +393,13 @@ p is forced to 0 while fewer than 1,024 samples of the beam have been written
 since its start, and for the samples with symbol index 1,024 to 1,087 of a
 long-prefix symbol. The latter leaves out the products of the first 64 prefix
 samples, so the correlation peaks at the symbol's last sample (mark + prefix +
-1,023) for both prefix lengths. p is written into the beam's products macro
+1,023) for both prefix lengths. At symbol index 1,088 of a long-prefix symbol
+the product is formed with each component of d halved (d >>> 1). With the
+interpolation point half way between samples, the first and the last
+product of a short-prefix window are each only half correlated, and the
+halved product gives a long-prefix window the same weighting, so that the
+timing discriminator at offsets 0 and +1 is not biased on long-prefix
+symbols. p is written into the beam's products macro
 (128 x 64, one product a word), and the running sum over 72 products is
 
 .. code-block:: text
@@ -403,25 +430,28 @@ a sum is computed on Sr = S >>> 6 (32-bit):
    mag = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)
 
 The peak magnitude Mp is the largest magnitude over offsets -15 to 15. PEAK
-receives min(Mp, 2^32 - 1) at every complete window. Me, M0 and Ml are the
-magnitudes at offsets -1, 0 and +1, and S0 is the sum at offset 0.
+receives min(Mp, 2^32 - 1) at every complete window. M0 and M1 are the
+magnitudes at offsets 0 and +1, and S0 is the sum at offset 0.
 
 The words are updated only if the beam's loop is enabled (LOOP.ENABLE) and Mp
 is at least THRESHOLD. Otherwise they keep their values, so a symbol without
 signal, or with the input blanked to zero, leaves both loops where they were.
 
-**Timing error.** An early-late difference about the expected symbol end,
-normalised by the magnitude there:
+**Timing error.** An early-late difference of the magnitudes at offsets 0
+and +1, normalised by their mean. With the interpolation point at n - 0.5 for
+mu = 0, the correlation of a beam whose timing is right peaks half a sample
+after the expected end E, so the two magnitudes are equal at lock:
 
 .. code-block:: text
 
-   s   = max(0, bitlength(M0) - 16)
-   e_t = trunc( ((Ml >> s) - (Me >> s)) * 16384 / (M0 >> s) )
-   e_t = clamp(e_t, -16384, 16384)                 e_t = 0 if M0 = 0
+   Mm  = (M0 + M1) >> 1                            33-bit sum
+   s   = max(0, bitlength(Mm) - 16)
+   e_t = trunc( ((M1 >> s) - (M0 >> s)) * 16384 / (Mm >> s) )
+   e_t = clamp(e_t, -16384, 16384)                 e_t = 0 if Mm = 0
 
-trunc rounds toward zero. The discriminator is taken at offsets -1 and +1 of
-the expected end and not about the largest magnitude, because with random data
-the largest magnitude falls away from offset 0 in about half the symbols, and
+trunc rounds toward zero. The discriminator is taken about the expected end
+and not about the largest magnitude, because with random data the largest
+magnitude falls away from the expected end in about half the symbols, and
 an early-late difference about it averages to nothing. The whole-sample part
 of the timing belongs to the DDC, which keeps the expected end in place.
 
@@ -458,11 +488,21 @@ Frequency, on 32-bit words modulo 2^32:
 A saturation in either timing step sets the beam's sticky MU_SAT bit. At the
 beam's start, int_t and mu take MU_INIT, and int_f and inc take INC_INIT. v is
 the residual frequency in increment units, because the prefix correlation
-turns by 1,024 times the residual per sample. e_t is about 455 times the
-fractional timing error in samples, so u is about 0.89 sample in mu units.
-With random data the timing discriminator's own noise is about 0.8 sample a
-symbol, so the timing loop is run with small gains (KP_T and KI_T of 4 or
-more), which average it over tens of symbols.
+turns by 1,024 times the residual per sample.
+
+Near lock, e_t is about -630 times (mu - mu_0) on short-prefix symbols, where
+mu_0 is the mu at which the beam's timing is right, that is about +630 times
+the timing error, and u moves mu by about 1.23 times that error. With random
+data the timing discriminator's own noise is about 0.4 sample a symbol, so
+the timing loop is run on its integral path alone, with KP_T = 15 and
+KI_T = 5. The loop gain is then about 0.039 per symbol (a time constant of
+about 26 symbols) and the residual timing error spreads by about 0.06 sample.
+The integral path alone makes a first-order loop, because mu acts on the
+timing directly, and a proportional term would only pass the noise through.
+On long-prefix symbols the slope is about -270, and the zero lies within
+about 0.05 sample of lock (the magnitude's 3/8 approximation weights the
+halved product's missing quadrature part). The reset values of LOOP keep
+release 1.0's gains.
 
 The new words cross to clk_trk and are applied at symbol index 48 of the next
 symbol (section 4.5). A symbol that ends before index 48 applies nothing.
@@ -492,9 +532,15 @@ is dropped whole and the beam's sticky OVERFLOW bit is set.
 5.1 Antenna sample to beam sample
 ---------------------------------
 
-The limit is 81.4 ns (10 samples), from the antenna transfer of a sample to the
-transfer of the beat that carries it, from the fronthaul delay budget. The
-budget is given in the following table.
+The limit is 81.4 ns (10 samples), from the fronthaul delay budget. The
+figure is referred to frame timing. It runs from the antenna transfer of
+sample n to the transfer of the beat that carries the beam sample whose
+nominal time is n at lock. Since y[n] = x(n - 0.5 + mu), that beam sample
+lies half a sample after the one carried with x[n], so the figure is the
+transfer-to-transfer time plus a fixed half sample (4.07 ns), whatever mu
+is. Both transfers are on clk_io edges, so the transfer-to-transfer time
+moves in whole clk_io periods (3.26 ns). The budget is given in the
+following table.
 
 ================================================== ======
 stage                                              ns
@@ -506,17 +552,27 @@ crossing to clk_trk and beam slot                  8.1
 Farrow look-ahead (1 sample)                       8.1
 Farrow, NCO and output (11 clk_trk cycles)         17.9
 pairing (1 sample)                                 8.1
-pairing to transfer, 11 clk_trk cycles             17.9
-sum of the worst cases                             86.1
+pairing to transfer, 10 clk_trk cycles             16.3
+half-sample reference                              4.1
+sum of the worst cases                             88.6
 ================================================== ======
 
 The rows are the worst case of each stage, and their sum is above the limit.
 They do not all occur for one sample: a sample that waits in the FIFO behind
 an adjacent transfer starts its frame later, and so waits less for its beam
-slot. The workload run of the testbench,
-at the sustained rate with adjacent transfers, measures 78.1 ns at most, a
-margin of 3.3 ns. A deeper pipeline anywhere on this path must be checked
-against that figure.
+slot. A completed beat whose beam buffer is empty is offered to the port on
+the clk_io edge on which it completes, so pairing to transfer takes 9
+clk_trk cycles where the pairing edge is a clk_io edge and 10 otherwise
+(11 in release 1.0). The workload run of the testbench, at the sustained
+rate with adjacent transfers, measures 74.9 ns from transfer to transfer,
+78.96 ns referred, a margin of 2.4 ns. The workload keeps one alignment of
+its transfers against the block's frame. Over the ten alignments of the
+sustained pattern the transfer-to-transfer time spreads from 71.6 to
+81.4 ns (release 1.0: 71.6 to 84.7 ns), so the worst alignment reads
+85.5 ns referred, over the limit. The spread comes mostly from the wait for
+the next frame between the antenna port and the tracker's capture (13 to
+20 clk_trk cycles). A deeper pipeline anywhere on this path must be checked
+against these figures.
 
 5.2 Symbol end to new words
 ---------------------------

@@ -71,12 +71,12 @@ def mac(antennas, weights):
 
 def farrow(xm2, xm1, x0, x1, m):
     a = (x1 - xm2) + 3 * (xm1 - x0)
-    b = 3 * (xm1 + x1 - 2 * x0)
-    c = xm2 - 6 * xm1 + 3 * x0 + 2 * x1
-    h1 = b + ((m * a) >> 16)
-    h2 = c + ((m * h1) >> 16)
-    h3 = (m * h2) >> 16
-    return sat16(x0 + ((h3 * 10923 + 32768) >> 16))
+    e = (xm2 + x1) - (xm1 + x0)
+    d = x0 - xm1
+    h1 = 3 * e + ((m * a) >> 15)
+    h2 = 24 * d - a + ((m * h1) >> 15)
+    h3 = -3 * e + ((m * h2) >> 15)
+    return sat16(((24 * (xm1 + x0) + h3) * 43691 + (1 << 20)) >> 21)
 
 
 # ----------------------------------------------------------------------------
@@ -119,11 +119,12 @@ def magnitude(sum_i, sum_q):
     return max(a, b) + (low >> 2) + (low >> 3)
 
 
-def timing_error(early, centre, late):
-    if centre == 0:
+def timing_error(on_time, late):
+    mean = (on_time + late) >> 1
+    if mean == 0:
         return 0
-    shift = max(0, centre.bit_length() - 16)
-    error = trunc_divide(((late >> shift) - (early >> shift)) * 16384, centre >> shift)
+    shift = max(0, mean.bit_length() - 16)
+    error = trunc_divide(((late >> shift) - (on_time >> shift)) * 16384, mean >> shift)
     return max(-16384, min(16384, error))
 
 

@@ -138,8 +138,15 @@ class Beam:
         product_i = 0
         product_q = 0
         skipped = symbol.long_prefix and FFT_SIZE <= index < FFT_SIZE + LONG_SKIP
+        halved = symbol.long_prefix and index == FFT_SIZE + LONG_SKIP
         if self.written >= FFT_SIZE and not skipped:
             d_i, d_q = self.delay_line[0]
+
+            # Half weight for the first long-prefix product, so that the sums
+            # at offsets 0 and +1 each hold one half-correlated product
+            if halved:
+                d_i >>= 1
+                d_q >>= 1
             product_i = (z_i * d_i + z_q * d_q + 1) >> 1
             product_q = (z_q * d_i - z_i * d_q + 1) >> 1
         self.delay_line.append((z_i, z_q))
@@ -186,9 +193,9 @@ class Beam:
         if not loop & 1 or peak_magnitude < config["threshold"]:
             return
 
-        # Discriminators about the expected end
-        early, centre, late = magnitudes[WINDOW_HALF - 1:WINDOW_HALF + 2]
-        error_t = timing_error(early, centre, late)
+        # Discriminators half a sample after the expected end
+        on_time, late = magnitudes[WINDOW_HALF:WINDOW_HALF + 2]
+        error_t = timing_error(on_time, late)
         sum_i, sum_q, number = window[WINDOW_HALF]
         error_f = vector_angle(sum_i, sum_q)
 

@@ -107,10 +107,15 @@ module ulbf_beat_fifo (
     end
   end
 
+  // A beat that completes on a clk_io edge is offered on that edge straight
+  // from the pairing, so an empty FIFO costs no clk_io cycle. It is written
+  // all the same, and a pop on that edge steps past it.
+  logic        stored;
   logic [64:0] head;
 
-  assign head         = entry_q[read_pointer_q[1:0]];
-  assign beat_waiting = write_pointer_q != read_pointer_q;
+  assign stored       = write_pointer_q != read_pointer_q;
+  assign head         = stored ? entry_q[read_pointer_q[1:0]] : beat_word;
+  assign beat_waiting = stored || beat_complete;
   assign beat_last    = head[64];
   assign beat_data    = head[63:0];
 

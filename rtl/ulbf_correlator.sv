@@ -17,6 +17,7 @@ module ulbf_correlator
   input  logic                         sample_window,
   input  logic [5:0]                   sample_offset,
   input  logic                         sample_skip,
+  input  logic                         sample_halve,
   input  logic                         frame_end,
 
   // Holding bank
@@ -104,6 +105,7 @@ module ulbf_correlator
   logic        window_1;
   logic [5:0]  offset_1;
   logic        skip_1;
+  logic        halve_1;
   logic        odd_1;
   logic        half_1;
   logic [6:0]  address_1;
@@ -128,6 +130,7 @@ module ulbf_correlator
     window_1        <= sample_window;
     offset_1        <= sample_offset;
     skip_1          <= sample_skip;
+    halve_1         <= sample_halve;
     odd_1           <= odd_0;
     half_1          <= count_0[9];
     address_1       <= count_0[6:0];
@@ -144,6 +147,7 @@ module ulbf_correlator
   logic [31:0]         read_word_1;
   logic [31:0]         upper_1;
   logic [31:0]         delayed_1;
+  logic [31:0]         halved_1;
   logic                keep_1;
 
   for (genvar b = 0; b < NB; b++) begin : g_read_word
@@ -166,6 +170,9 @@ module ulbf_correlator
   // unknown after reset never passes the product.
   assign delayed_1 = odd_1 ? upper_1 : read_word_1;
   assign keep_1    = full_delay_1 && !skip_1;
+
+  // Halved delayed sample, each component on its own sign
+  assign halved_1 = {delayed_1[31], delayed_1[31:17], delayed_1[15], delayed_1[15:1]};
 
   logic        valid_2;
   logic        start_2;
@@ -193,7 +200,7 @@ module ulbf_correlator
   always_ff @(posedge trk_clock) begin
     beam_2          <= beam_1;
     sample_2        <= sample_1;
-    delayed_2       <= keep_1 ? delayed_1 : 32'd0;
+    delayed_2       <= !keep_1 ? 32'd0 : halve_1 ? halved_1 : delayed_1;
     window_2        <= window_1;
     offset_2        <= offset_1;
     full_products_2 <= full_products_1;

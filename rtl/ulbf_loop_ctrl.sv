@@ -37,8 +37,8 @@ module ulbf_loop_ctrl
 
   localparam int NB = ULBF_BEAMS;
 
-  // Discriminator steps: absolute values, shift amounts, load, eight
-  // iteration cycles, write
+  // Discriminator steps: absolute values and mean, shift amounts, load,
+  // eight iteration cycles, write
   localparam logic [3:0] ERROR_GATHER  = 4'd0;
   localparam logic [3:0] ERROR_MEASURE = 4'd1;
   localparam logic [3:0] ERROR_LOAD    = 4'd2;
@@ -142,7 +142,7 @@ module ulbf_loop_ctrl
   // Discriminator sequencer
   // ==========================================================================
 
-  // Me, M0, Ml and S0 are complete at offset +1, fifteen samples before the
+  // M0, M1 and S0 are complete at offset +1, fifteen samples before the
   // window closes, so both errors are found while the window is still open.
   // The filters then wait only for the close.
   logic [NB-1:0] centre_done;
@@ -306,8 +306,7 @@ module ulbf_loop_ctrl
   logic [NB-1:0]                write_beam;
   logic [NB-1:0]                late_start;
   logic [NB-1:0][31:0]          peak_magnitude;
-  logic [NB-1:0][31:0]          early_magnitude;
-  logic [NB-1:0][31:0]          centre_magnitude;
+  logic [NB-1:0][31:0]          on_time_magnitude;
   logic [NB-1:0][31:0]          late_magnitude;
   logic [NB-1:0][CORR_BITS-1:0] centre_real;
   logic [NB-1:0][CORR_BITS-1:0] centre_imag;
@@ -337,24 +336,23 @@ module ulbf_loop_ctrl
     );
 
     ulbf_peak_search u_peak_search (
-      .io_clock         (beam_clock[beam]),
-      .io_reset         (io_reset),
-      .sum_new          (sum_new[beam]),
-      .start            (start_now[beam]),
-      .sum_window       (bank_window_q[beam]),
-      .sum_offset       (bank_offset_q[beam]),
-      .sum_real         (bank_real_q[beam]),
-      .sum_imag         (bank_imag_q[beam]),
-      .magnitude        (unit_magnitude[beam % UNITS]),
-      .centre_done      (centre_done[beam]),
-      .window_done      (window_done[beam]),
-      .peak_magnitude   (peak_magnitude[beam]),
-      .early_magnitude  (early_magnitude[beam]),
-      .centre_magnitude (centre_magnitude[beam]),
-      .late_magnitude   (late_magnitude[beam]),
-      .centre_real      (centre_real[beam]),
-      .centre_imag      (centre_imag[beam]),
-      .loop_peak        (loop_peak[beam])
+      .io_clock          (beam_clock[beam]),
+      .io_reset          (io_reset),
+      .sum_new           (sum_new[beam]),
+      .start             (start_now[beam]),
+      .sum_window        (bank_window_q[beam]),
+      .sum_offset        (bank_offset_q[beam]),
+      .sum_real          (bank_real_q[beam]),
+      .sum_imag          (bank_imag_q[beam]),
+      .magnitude         (unit_magnitude[beam % UNITS]),
+      .centre_done       (centre_done[beam]),
+      .window_done       (window_done[beam]),
+      .peak_magnitude    (peak_magnitude[beam]),
+      .on_time_magnitude (on_time_magnitude[beam]),
+      .late_magnitude    (late_magnitude[beam]),
+      .centre_real       (centre_real[beam]),
+      .centre_imag       (centre_imag[beam]),
+      .loop_peak         (loop_peak[beam])
     );
 
     // Errors of the current window
@@ -419,14 +417,14 @@ module ulbf_loop_ctrl
   // ==========================================================================
 
   ulbf_timing_error u_timing_error (
-    .io_clock         (io_clock),
-    .measure          (error_measure),
-    .load             (error_load),
-    .divide           (error_iterate),
-    .early_magnitude  (early_magnitude[error_beam_q]),
-    .centre_magnitude (centre_magnitude[error_beam_q]),
-    .late_magnitude   (late_magnitude[error_beam_q]),
-    .timing_error     (timing_error)
+    .io_clock          (io_clock),
+    .gather            (error_gather),
+    .measure           (error_measure),
+    .load              (error_load),
+    .divide            (error_iterate),
+    .on_time_magnitude (on_time_magnitude[error_beam_q]),
+    .late_magnitude    (late_magnitude[error_beam_q]),
+    .timing_error      (timing_error)
   );
 
   ulbf_cordic_vector u_cordic_vector (

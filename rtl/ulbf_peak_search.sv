@@ -21,8 +21,7 @@ module ulbf_peak_search
   output logic                 centre_done,
   output logic                 window_done,
   output logic [31:0]          peak_magnitude,
-  output logic [31:0]          early_magnitude,
-  output logic [31:0]          centre_magnitude,
+  output logic [31:0]          on_time_magnitude,
   output logic [31:0]          late_magnitude,
   output logic [CORR_BITS-1:0] centre_real,
   output logic [CORR_BITS-1:0] centre_imag,
@@ -31,7 +30,6 @@ module ulbf_peak_search
 
   localparam logic [5:0] OFFSET_OPEN   = 6'(-WINDOW_HALF);
   localparam logic [5:0] OFFSET_FIRST  = 6'(-WINDOW_HALF + 1);
-  localparam logic [5:0] OFFSET_EARLY  = 6'(-1);
   localparam logic [5:0] OFFSET_CENTRE = 6'(0);
   localparam logic [5:0] OFFSET_LATE   = 6'(1);
   localparam logic [5:0] OFFSET_CLOSE  = 6'(WINDOW_HALF);
@@ -66,7 +64,7 @@ module ulbf_peak_search
   end
 
   // --------------------------------------------------------------------------
-  // Largest magnitude and the magnitudes about the expected end
+  // Largest magnitude and the magnitudes at offsets 0 and +1
   // --------------------------------------------------------------------------
 
   always_ff @(posedge io_clock) begin
@@ -78,13 +76,10 @@ module ulbf_peak_search
 
   always_ff @(posedge io_clock) begin
     if (in_order) begin
-      if (sum_offset == OFFSET_EARLY) begin
-        early_magnitude <= magnitude;
-      end
       if (sum_offset == OFFSET_CENTRE) begin
-        centre_magnitude <= magnitude;
-        centre_real      <= sum_real;
-        centre_imag      <= sum_imag;
+        on_time_magnitude <= magnitude;
+        centre_real       <= sum_real;
+        centre_imag       <= sum_imag;
       end
       if (sum_offset == OFFSET_LATE) begin
         late_magnitude <= magnitude;

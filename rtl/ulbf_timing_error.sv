@@ -6,13 +6,13 @@ module ulbf_timing_error (
   input  logic        io_clock,
 
   // Sequencing
+  input  logic        gather,
   input  logic        measure,
   input  logic        load,
   input  logic        divide,
 
-  // Magnitudes at offsets -1, 0 and +1
-  input  logic [31:0] early_magnitude,
-  input  logic [31:0] centre_magnitude,
+  // Magnitudes at offsets 0 and +1
+  input  logic [31:0] on_time_magnitude,
   input  logic [31:0] late_magnitude,
 
   output logic [15:0] timing_error
@@ -31,17 +31,27 @@ module ulbf_timing_error (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Normalising shift
+  // Mean and normalising shift
   // --------------------------------------------------------------------------
 
-  logic [5:0] centre_length;
-  logic [4:0] shift_q;
+  logic [32:0] magnitude_sum;
+  logic [31:0] mean_q;
+  logic [5:0]  mean_length;
+  logic [4:0]  shift_q;
 
-  assign centre_length = bit_length(centre_magnitude);
+  assign magnitude_sum = {1'b0, on_time_magnitude} + {1'b0, late_magnitude};
+
+  always_ff @(posedge io_clock) begin
+    if (gather) begin
+      mean_q <= 32'(magnitude_sum >> 1);
+    end
+  end
+
+  assign mean_length = bit_length(mean_q);
 
   always_ff @(posedge io_clock) begin
     if (measure) begin
-      shift_q <= centre_length > 6'd16 ? 5'(centre_length - 6'd16) : 5'd0;
+      shift_q <= mean_length > 6'd16 ? 5'(mean_length - 6'd16) : 5'd0;
     end
   end
 
@@ -50,22 +60,22 @@ module ulbf_timing_error (
   // --------------------------------------------------------------------------
 
   logic [15:0] divisor;
-  logic [31:0] early_shifted;
+  logic [31:0] on_time_shifted;
   logic [31:0] late_shifted;
-  logic [32:0] late_minus_early;
-  logic [32:0] early_minus_late;
+  logic [32:0] late_minus_on_time;
+  logic [32:0] on_time_minus_late;
   logic        negative;
   logic [32:0] difference_abs;
 
-  assign divisor       = 16'(centre_magnitude >> shift_q);
-  assign early_shifted = early_magnitude >> shift_q;
-  assign late_shifted  = late_magnitude >> shift_q;
+  assign divisor         = 16'(mean_q >> shift_q);
+  assign on_time_shifted = on_time_magnitude >> shift_q;
+  assign late_shifted    = late_magnitude >> shift_q;
 
   // Both differences are formed at once, so the magnitude costs a mux
-  assign late_minus_early = {1'b0, late_shifted} - {1'b0, early_shifted};
-  assign early_minus_late = {1'b0, early_shifted} - {1'b0, late_shifted};
-  assign negative         = late_minus_early[32];
-  assign difference_abs   = negative ? early_minus_late : late_minus_early;
+  assign late_minus_on_time = {1'b0, late_shifted} - {1'b0, on_time_shifted};
+  assign on_time_minus_late = {1'b0, on_time_shifted} - {1'b0, late_shifted};
+  assign negative           = late_minus_on_time[32];
+  assign difference_abs     = negative ? on_time_minus_late : late_minus_on_time;
 
   // --------------------------------------------------------------------------
   // Restoring division, two quotient bits a cycle
@@ -105,7 +115,7 @@ module ulbf_timing_error (
       remainder_q <= difference_abs[15:0];
       negative_q  <= negative;
       clamp_q     <= difference_abs >= {17'd0, divisor};
-      zero_q      <= centre_magnitude == '0;
+      zero_q      <= mean_q == '0;
     end else if (divide) begin
       remainder_q <= remainder_walk;
       quotient_q  <= quotient_walk;

@@ -242,6 +242,7 @@ module ulbf_tracker
   logic        window;
   logic [5:0]  offset;
   logic        skip;
+  logic        halve;
 
   assign slot_output   = slot_active && !slot_start;
   assign apply         = output_index == APPLY;
@@ -262,6 +263,7 @@ module ulbf_tracker
     end
   end
   assign skip       = output_long && output_index >= SKIP_FIRST && output_index < SKIP_END;
+  assign halve      = output_long && output_index == SKIP_END;
 
   // ==========================================================================
   // Beam state write
@@ -382,6 +384,7 @@ module ulbf_tracker
   logic [PIPELINE-1:0]      window_pipe;
   logic [PIPELINE-1:0][5:0] offset_pipe;
   logic [PIPELINE-1:0]      skip_pipe;
+  logic [PIPELINE-1:0]      halve_pipe;
 
   always_ff @(posedge trk_clock) begin
     if (trk_reset) begin
@@ -403,6 +406,7 @@ module ulbf_tracker
     window_pipe <= {window_pipe[PIPELINE-2:0], window};
     offset_pipe <= {offset_pipe[PIPELINE-2:0], offset};
     skip_pipe   <= {skip_pipe[PIPELINE-2:0], skip};
+    halve_pipe  <= {halve_pipe[PIPELINE-2:0], halve};
   end
 
   assign trk_out_valid = valid_pipe[PIPELINE-1];
@@ -424,6 +428,7 @@ module ulbf_tracker
     .sample_window (window_pipe[PIPELINE-1]),
     .sample_offset (offset_pipe[PIPELINE-1]),
     .sample_skip   (skip_pipe[PIPELINE-1]),
+    .sample_halve  (halve_pipe[PIPELINE-1]),
     .frame_end     (frame_end_pipe[PIPELINE-1]),
     .corr_toggle   (corr_toggle),
     .corr_valid    (corr_valid),

@@ -23,13 +23,18 @@ from model.ulbf import Beam, Ulbf                                   # noqa: E402
 SAMPLE_RATE  = 122.88e6
 SHORT_LENGTH = 1096
 
-# Timing discriminator on random data, in samples (e_t / 455)
-TIMING_NOISE       = 0.85
-TIMING_SENSITIVITY = 0.75
-MU_PER_ERROR       = 0.89
-HOLD_TAIL          = 2
+# Farrow error against the exact cubic: the final rounding 0.5 LSB, the scale
+# 43691 / 2^21 against 1/48 up to 0.25 LSB at full scale, and the three
+# truncated products under 3/48 LSB
+FARROW_BOUND = 0.82
+
+# Occupied bins on one side of the carrier, and the impulse that reads the
+# Farrow taps back
+OCCUPIED     = 396
+TAP_UNIT     = 16384
 
 _runs = {}
+_delays = {}
 
 
 def case_run(name):
@@ -40,16 +45,47 @@ def case_run(name):
     return _runs[name]
 
 
-def lagrange(samples, mu):
+def lagrange(samples, t):
     nodes = (-2, -1, 0, 1)
     total = 0.0
     for i, value in enumerate(samples):
         weight = 1.0
         for j in range(4):
             if i != j:
-                weight *= (mu - nodes[j]) / (nodes[i] - nodes[j])
+                weight *= (t - nodes[j]) / (nodes[i] - nodes[j])
         total += weight * value
     return total
+
+
+def farrow_taps(m):
+    """Weights of the kernel on x[n-2] to x[n+1] at MU word m."""
+    return [arithmetic.farrow(*(TAP_UNIT if k == j else 0 for k in range(4)), m) / TAP_UNIT
+            for j in range(4)]
+
+
+# The delay d at which the kernel's output best matches x(n - 0.5 + d) on a
+# flat occupied band: the peak over d of the sum over the occupied bins of
+# Re(H(f) exp(-j 2 pi f (d - 0.5))), found by Newton steps from d = mu
+def interpolant_delay(m):
+    if m in _delays:
+        return _delays[m]
+    taps = farrow_taps(m)
+    delay = m / 65536
+    for _ in range(20):
+        slope = 0.0
+        curvature = 0.0
+        for tap, node in zip(taps, (-2, -1, 0, 1)):
+            for k in range(1, OCCUPIED + 1):
+                omega = 2 * math.pi * k / 1024
+                phase = omega * (node + 0.5 - delay)
+                slope += tap * omega * math.sin(phase)
+                curvature -= tap * omega * omega * math.cos(phase)
+        step = slope / curvature
+        delay -= step
+        if abs(step) < 1e-9:
+            break
+    _delays[m] = delay
+    return delay
 
 
 def first_difference(expected, actual):
@@ -65,24 +101,16 @@ def signed(value, bits):
     return arithmetic.wrap(value, bits)
 
 
+def loop_setting(events, beam, offset):
+    """Last value written to one of a beam's registers."""
+    address = 0x100 + 0x20 * beam + offset
+    return [e[2] for e in events if e[0] == KIND_WRITE and e[1] == address][-1]
+
+
 def loop_gains(events, beam):
     """KP_T and KI_T of the last LOOP write to a beam."""
-    loop = [e[2] for e in events if e[0] == KIND_WRITE and e[1] == 0x100 + 0x20 * beam][-1]
+    loop = loop_setting(events, beam, 0x00)
     return (loop >> 4) & 15, (loop >> 8) & 15
-
-
-def hold_means(words, path, beams):
-    """Mean mu of all beams over the last updates of each hold of the delay path."""
-    mu = {(w[0], w[1]): signed(w[2], 16) / 65536 for w in words}
-    holds = []
-    for (first, delay), (end, next_delay) in zip(path, path[1:]):
-        if delay != next_delay:
-            continue
-        symbols = [n for n in range(first, end) if all((b, n) in mu for b in range(beams))]
-        tail = symbols[-HOLD_TAIL:]
-        mean = sum(mu[b, n] for b in range(beams) for n in tail) / max(1, beams * len(tail))
-        holds.append((first, end, delay, mean, len(tail)))
-    return holds
 
 
 # ----------------------------------------------------------------------------
@@ -95,14 +123,21 @@ class Kernels(unittest.TestCase):
         table = tuple(round(65536 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(15))
         self.assertEqual(table, arithmetic.ATAN_TABLE)
 
-    def test_farrow_nominal_is_identity(self):
+    def test_farrow_start_is_previous_sample(self):
         rng = random.Random(1)
         for _ in range(1000):
             samples = [rng.randint(-32768, 32767) for _ in range(4)]
-            self.assertEqual(arithmetic.farrow(*samples, 0), samples[2])
+            self.assertEqual(arithmetic.farrow(*samples, -32768), samples[1])
+
+    def test_farrow_keeps_constant(self):
+        rng = random.Random(6)
+        for value in [-32768, 32767] + [rng.randint(-32768, 32767) for _ in range(200)]:
+            for m in (-32768, -1, 0, 1, 32767, rng.randint(-32768, 32767)):
+                self.assertEqual(arithmetic.farrow(value, value, value, value, m), value)
 
     def test_farrow_reproduces_cubic(self):
         rng = random.Random(2)
+        worst = 0.0
         for _ in range(2000):
             coefficients = [rng.uniform(-2000, 2000) for _ in range(4)]
             coefficients[0] = rng.randint(-4000, 4000)
@@ -113,8 +148,9 @@ class Kernels(unittest.TestCase):
             # Integer samples, so the cubic through them is known exactly
             samples = [round(cubic(t)) for t in (-2, -1, 0, 1)]
             m = rng.randint(-32768, 32767)
-            exact = lagrange(samples, m / 65536)
-            self.assertLessEqual(abs(arithmetic.farrow(*samples, m) - exact), 1.0)
+            exact = lagrange(samples, -0.5 + m / 65536)
+            worst = max(worst, abs(arithmetic.farrow(*samples, m) - exact))
+        self.assertLessEqual(worst, FARROW_BOUND)
 
     def test_farrow_matches_lagrange(self):
         rng = random.Random(3)
@@ -122,9 +158,27 @@ class Kernels(unittest.TestCase):
         for _ in range(20000):
             samples = [rng.randint(-32768, 32767) for _ in range(4)]
             m = rng.randint(-32768, 32767)
-            reference = max(-32768.0, min(32767.0, lagrange(samples, m / 65536)))
+            reference = max(-32768.0, min(32767.0, lagrange(samples, -0.5 + m / 65536)))
             worst = max(worst, abs(arithmetic.farrow(*samples, m) - reference))
-        self.assertLessEqual(worst, 2.0)
+        print(f"\nFarrow against cubic Lagrange at t = -0.5 + m / 65536: worst {worst:.3f} LSB")
+        self.assertLessEqual(worst, FARROW_BOUND)
+
+    # The delay is monotonic in mu, x[n-1] exactly at mu = -0.5, and about
+    # 1.2 times mu near the centre, where the cubic's response droops most
+    def test_interpolant_delay_curve(self):
+        points = (-0.5, -0.375, -0.25, -0.125, 0.0, 0.125, 0.25, 0.375, 0.49)
+        delays = [interpolant_delay(round(mu * 65536)) for mu in points]
+        centre = (interpolant_delay(512) - interpolant_delay(-512)) / (1024 / 65536)
+
+        print("\n   mu      delay   delay - mu")
+        for mu, delay in zip(points, delays):
+            print(f"{mu:+7.3f}  {round(delay, 6) + 0.0:+8.4f}  {round(delay - mu, 6) + 0.0:+8.4f}")
+        print(f"slope at the centre {centre:.3f}")
+
+        for low, high in zip(delays, delays[1:]):
+            self.assertGreater(high, low)
+        self.assertLess(abs(delays[0] - points[0]), 0.005)
+        self.assertLess(abs(delays[-1] - points[-1]), 0.005)
 
     def test_nco_matches_rotation(self):
         # The rotation angle is the phase word's upper 16 bits, and the CORDIC
@@ -153,11 +207,14 @@ class Kernels(unittest.TestCase):
             self.assertLessEqual(abs(error), 8)
 
     def test_timing_error(self):
-        self.assertEqual(arithmetic.timing_error(100, 0, 100), 0)
-        self.assertEqual(arithmetic.timing_error(71, 72, 71), 0)
-        self.assertEqual(arithmetic.timing_error(70, 72, 71), 227)
-        self.assertEqual(arithmetic.timing_error(71, 72, 70), -227)
-        self.assertEqual(arithmetic.timing_error(0, 1, 5), 16384)
+        self.assertEqual(arithmetic.timing_error(100, 100), 0)
+        self.assertEqual(arithmetic.timing_error(72, 71), -230)
+        self.assertEqual(arithmetic.timing_error(71, 72), 230)
+        self.assertEqual(arithmetic.timing_error(1000000, 1010000), 163)
+        self.assertEqual(arithmetic.timing_error(1010000, 1000000), -163)
+        self.assertEqual(arithmetic.timing_error(0, 5), 16384)
+        self.assertEqual(arithmetic.timing_error(3, 0), -16384)
+        self.assertEqual(arithmetic.timing_error(0, 1), 0)
 
 
 # ----------------------------------------------------------------------------
@@ -184,11 +241,12 @@ class Discriminator(unittest.TestCase):
         Beam(model, 0).update(self.window())
         return model
 
-    def test_offsets_about_expected_end(self):
+    def test_offsets_after_expected_end(self):
         model = self.update(1100000)
-        centre = arithmetic.magnitude(700000 << 6, -400000 << 6)
-        u = arithmetic.timing_error(840000, centre, 853000) * 128
+        on_time = arithmetic.magnitude(700000 << 6, -400000 << 6)
+        u = arithmetic.timing_error(on_time, 853000) * 128
         v = arithmetic.vector_angle(700000 << 6, -400000 << 6) * 64
+        self.assertEqual(u, 57 * 128)
         self.assertEqual(model.loop_peak[0], 1100000)
         self.assertEqual(model.words, [(0, 7, (u >> 4) + (u >> 4), (2 * v) & 0xFFFFFFFF)])
 
@@ -261,34 +319,54 @@ class Loops(unittest.TestCase):
                 self.assertLess(abs(mean - frequency), 600.0)
                 self.assertLess(abs(mean - frequency), abs(first - frequency) + 300.0)
 
-    # Listed miss: the loop's time constant is about 24 symbols at KI_T = 4, so
-    # a case that fits the size budget ends before mu settles, and a positive
-    # mu is under-corrected because the interpolant's taps sit at -0.5 (see the
-    # design review table). Kept as an expected failure, so that it is still
-    # run and printed, and a pass shows as an unexpected success.
-    @unittest.expectedFailure
-    def test_fractional_mu_follows_delay(self):
+    # A hold of one to three symbols on four beams shows only the direction of
+    # the pull. Its mean e_t has a noise of about 245 / sqrt(4 n) against a
+    # pull of about 500 per sample of delay error, and the loop's time constant
+    # is about 15 symbols at KP_T = KI_T = 4. Convergence is judged on the long
+    # model-only run in test_timing. With KP_T = KI_T every word is the
+    # integral before it plus twice the step, so the integral is read back from
+    # the words.
+    def test_fractional_pulls_toward_delay(self):
         events, model, _ = case_run("fractional")
         beams = 4
         kp_t, ki_t = loop_gains(events, 0)
-        gain_p = MU_PER_ERROR * 2.0 ** -kp_t
-        gain_i = MU_PER_ERROR * 2.0 ** -ki_t
+        self.assertEqual(kp_t, ki_t)
 
-        # A settled mu wanders about the delay with variance gain_i * noise^2 / (2 * sensitivity)
-        # + (gain_p * noise)^2, and a mean over a few symbols is no quieter, because the loop
-        # remembers about 1 / (gain_i * sensitivity) symbols (24 at KI_T = 4). The tolerance is
-        # three times the spread of the four beams' mean, which is half that of one beam.
-        variance = gain_i * TIMING_NOISE ** 2 / (2 * TIMING_SENSITIVITY) + (gain_p * TIMING_NOISE) ** 2
-        tolerance = 3 * math.sqrt(variance / beams)
+        # Word and integral after each update
+        history = {}
+        for beam in range(beams):
+            integral = signed(loop_setting(events, beam, 0x08), 16)
+            history[beam, -1] = (integral, integral)
+            for _, number, mu, _ in (w for w in model.words if w[0] == beam):
+                self.assertEqual((mu - integral) % 2, 0)
+                integral = (integral + mu) // 2
+                history[beam, number] = (mu, integral)
 
-        holds = hold_means(model.words, FRACTIONAL_PATH, beams)
-        report = ", ".join(f"symbols {a}-{b - 1} at {d:+.2f}: {m:+.3f} over {n}"
-                           for a, b, d, m, n in holds)
-        for first, end, delay, mean, count in holds:
+        def mean(number, field):
+            return sum(history[b, number][field] for b in range(beams)) / beams / 65536
+
+        rows = []
+        for (first, delay), (end, next_delay) in zip(FRACTIONAL_PATH, FRACTIONAL_PATH[1:]):
+            if delay != next_delay:
+                continue
+            numbers = [n for n in range(first, end) if all((b, n) in history for b in range(beams))]
+            self.assertTrue(numbers, f"no update in symbols {first} to {end - 1}")
+            before = max(n for b, n in history if b == 0 and n < first)
+            pull = delay - interpolant_delay(round(mean(before, 0) * 65536))
+            step = mean(numbers[-1], 1) - mean(before, 1)
+            error_t = step * 65536 * 2 ** ki_t / 128 / len(numbers)
+            rows.append((first, end, delay, pull, step, error_t, len(numbers)))
+
+        print("\nsymbols  delay  delay error at start  integral step  mean e_t  words")
+        for first, end, delay, pull, step, error_t, count in rows:
+            print(f"{first:2d}-{end - 1:<2d}    {delay:+.2f}  {pull:+20.3f}  {step:+13.4f}  "
+                  f"{error_t:+8.0f}  {count:5d}")
+
+        self.assertEqual(len(rows), 3)
+        for first, end, delay, pull, step, error_t, count in rows:
             with self.subTest(hold=first, delay=delay):
-                self.assertGreater(count, 0)
-                self.assertLess(abs(mean - delay), tolerance,
-                                f"tolerance {tolerance:.3f} sample; {report}")
+                self.assertGreater(abs(pull), 0.1)
+                self.assertGreater(step * pull, 0)
 
     def test_noise_gap_holds_words(self):
         _, model, _ = case_run("noise_gap")
