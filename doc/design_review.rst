@@ -46,9 +46,9 @@ R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups unde
                                                            from an early drop run.
 R6   high     A div_sync register on an ordinary leaf sees div_sync register and divider on one early   skew script; signoff clocks   pass
               about 250 ps of skew to the divider.         branch, listed as clocked apart (2.2).
-R7   medium   A whole-sample peak offset cannot steer mu.  Fractional early-late discriminator          bench run fractional; model   open
-                                                           normalised by the magnitude, taken about     test of convergence (S8)
-                                                           the expected end since S7 (4.6).
+R7   medium   A whole-sample peak offset cannot steer mu.  Fractional early-late discriminator at       bench run fractional; model   see 3.1
+                                                           offsets 0 and +1 of the expected end,        closed-loop test (S8)
+                                                           normalised by their mean (4.6, release 1.1).
 R8   medium   A transfer accepted on the edge that enters  Ready gated by the synchronized reset        bench reset runs              pass
               reset is counted by the source and dropped;  without a register; release order (3.1).
               retimed resets release out of order.
@@ -67,10 +67,10 @@ R13  medium   An outline sized from synthesized cells      Size from the scan-sw
               reads near 60% when routed.                  hold, tree and port growth.                  design
 S1   high     Symbols without signal drive both loops to   THRESHOLD per beam; below it, or at zero,    bench run noise_gap; model    pass
               random words.                                the words hold (4.6).                        test
-S2   high     With mu in [0, 1) and nominal timing at 0,   y[n] = x(n + mu), mu in [-0.5, 0.5), nominal bench run fractional (drift   open
-              timing errors of one sign are never          0 (4.5).                                     through zero both ways)
-              corrected.
-S3   high     The asynchronous assertion of the reset      Synchronizer output through two plain        bench reset runs; signoff     open
+S2   high     With mu in [0, 1) and nominal timing at 0,   y[n] = x(n - 0.5 + mu), mu in [-0.5, 0.5),   bench run fractional; model   see 3.1
+              timing errors of one sign are never          nominal 0, in the central interval (4.5,     closed-loop test (drift
+              corrected.                                   release 1.1).                                through zero both ways)
+S3   high     The asynchronous assertion of the reset      Synchronizer output through two plain        bench reset runs; signoff     pass
               synchronizer reaches datapath registers,     clk_dfe flops, then retimed into clk_io,     crossings
               ready outputs and gate enables at any point  clk_dfe and clk_trk; only those copies are
               of a cycle.                                  used (3.1).
@@ -87,13 +87,13 @@ S7   high     An early-late difference about the largest   Discriminator at offs
               0.3-sample delay), because the maximum falls threshold (4.6).
               away from the symbol end in about half the
               symbols.
-S8   medium   The discriminator's own noise, about 0.85    None yet. Choosing the taps by the sign of   model test of convergence in  open
-              sample a symbol, needs small gains (a time   mu needs one more sample of look-ahead (8.1  the fractional case, kept as
-              constant of about 24 symbols), and a         ns) against 9.8 ns of latency margin.        an expected failure
-              positive mu is under-corrected (about 0.28
-              of it is seen, against 0.95 of a negative
-              one), because the interpolant's taps sit
-              about -0.5.
+S8   medium   The discriminator's own noise, about 0.85    Release 1.1: interpolation always in the     model tests of the response   see 3.1
+              sample a symbol, needs small gains (a time   central interval, y[n] = x(n - 0.5 + mu),    curve and of the closed loop
+              constant of about 24 symbols), and a         no extra look-ahead (4.5); discriminator at  (784 symbols, both signs,
+              positive mu is under-corrected (about 0.28   offsets 0 and +1 (4.6). Tap selection by     drift); bench run fractional
+              of it is seen, against 0.95 of a negative    the sign of mu was not taken: it needs one
+              one), because the interpolant's taps sit     more sample (8.1 ns) against 3.3 ns of
+              about -0.5.                                  latency margin (5.1).
 ==== ======== ============================================ ============================================ ============================= ==========
 
 3. Status on the routed design
@@ -146,3 +146,64 @@ at TT, +1.6 ps at FF).  Run 12's miss lay behind a clock gate: OpenSTA
 passes no edge through an ICG whose SE is held at 1, so the flow's shift
 sessions had left every gated register unclocked and unrepaired.  They
 now hold SE at the scan flops instead (runs/run13.rst).
+
+On run 15 (runs/run15.rst), S3 passes: signoff's crossings check, which
+holds every crossing and asynchronous input to a listed scheme and its
+structure in the final netlist, passes with the reset synchronizer and its
+retimed copies as the only paths from ``rst_n`` into the datapath. The
+bench's resets runs (seeds 1 and 2), which assert ``rst_n`` in mid-traffic
+at 24 points with an APB access in flight, pass on the RTL and on both
+netlists. Being zero-delay simulations, they do not show where in a cycle
+the assertion lands; the structure check covers that.
+
+3.1 Release 1.1
+---------------
+
+R7, S2 and S8 are answered by the timing-loop change of release 1.1
+(section 4). The model's tests of the discriminator's response curve and of
+the closed loop pass: over 784 symbols with long-prefix symbols where NR
+has them, a delay of +0.3 sample, a step to -0.3 and a drift back to +0.3,
+the beam's residual timing settles at +0.038, -0.049 and +0.027 sample
+against a tolerance of 0.106 sample derived from the discriminator's
+noise. The bench's fractional run follows the model bit for bit on the RTL
+with delays of both signs. The status column reads "see 3.1" until the
+change has been taken through the full flow, whose run record then closes
+these rows.
+
+4. Timing-loop change for release 1.1
+=====================================
+
+The change of section 4.5 and 4.6 of the specification was reviewed in two
+passes. The first worked cases through the plan of the change with float
+simulations of OFDM symbols (792 of 1,024 bins, both prefix lengths). The
+second was made on the changed specification alone, against the
+requirements. The findings are listed in the following table.
+
+==== ======== ============================================ ============================================ ============================= ==========
+id   severity failing case                                 fix                                          cover                         status
+==== ======== ============================================ ============================================ ============================= ==========
+T1   high     78.1 ns plus half a sample is 82.2 ns, over  Latency referred to frame timing (fixed      bench workload figure         pass
+              81.4 ns, and both transfers are on clk_io    half sample, whatever mu), counted from the  (78.96 ns referred, 74.9 ns
+              edges, so removing a clk_dfe cycle moves     transfers; a completed beat goes to the      transfer to transfer)
+              nothing.                                     port on its own clk_io edge (5.1).
+T2   medium   A 10% bound on delay against mu rejects the  Judged on the closed loop; mu-to-delay       model tests of the response   pass
+              fix, whose delay is about 1.245 mu at the    curve stated (4.5); gains from the slope at  curve, the mu-to-delay curve
+              centre.                                      the centre, KP_T 15 and KI_T 5 (4.6).        and the closed loop
+T3   medium   On a long-prefix window the sum at offset +1 Product at long-prefix index 1,088 formed    model test of the long-prefix pass, with
+              holds a half-correlated product and the one  with the delayed sample halved (4.5).        response; bench run           the bias
+              at offset 0 none, so e_t is biased (-114 at                                               long_prefix                   listed
+              mu = 0) and the zero lies at mu = -0.5.
+L1   high     The bench's workload keeps one alignment of  None in release 1.1. The wait for the next   own alignment sweep of the    open
+              its transfers against the block's frame.     frame between the antenna port and the       workload (10 alignments)
+              Over the ten alignments of the sustained     tracker (13 to 20 clk_trk cycles) sets the
+              pattern the transfer-to-transfer time        spread; one more clk_io period must come
+              spreads from 71.6 to 81.4 ns, 85.5 ns        out upstream of the egress.
+              referred (release 1.0: up to 84.7 ns).
+==== ======== ============================================ ============================================ ============================= ==========
+
+T3 holds to about 0.05 sample: over 5,000 long-prefix symbols the response
+crosses zero at mu = +0.045 (standard error 0.010). The magnitude's
+max + 3/8 min approximation weights the quadrature part of the product
+across the symbol end, which the halved product lacks; with an exact
+magnitude on the same data the zero lies at about +0.01. In the closed loop the
+effect is below the noise, because 2 of 112 symbols have the long prefix.

@@ -2,10 +2,48 @@ Mutants
 =======
 
 signoff's mutant check draws 30 mutants over all modules and 20 more in
-control logic, and needs 26 and 14 of them caught. The first run on the
-complete RTL caught 25 of 30 and 14 of 20. The bench then gained four
-checks, each justified by the specification and each seen to fail on its
-mutant:
+control logic, and needs 26 and 14 of them caught. A run that fails or
+hangs catches its mutant. The draw comes from the text of each expression,
+so it stays nearly the same from one landing to the next.
+
+1. Runs
+-------
+
+The runs of the check are given in the following table. Each run is
+``make mutants`` or the same ``signoff run --only lock,design,bench,mutants``,
+with the bench of its landing.
+
+=================================  ==========  ==========  ===============================
+RTL                                all         control     survivors
+=================================  ==========  ==========  ===============================
+first complete RTL                 25 of 30    14 of 20    before the checks of section 2
+commit bd1a8c4 (release 1.0)       28 of 30    16 of 20    15, 26, 101, 102, 103, 108
+commit bdd36d0 (release 1.1)       29 of 30    16 of 20    26, 101, 102, 103, 108
+=================================  ==========  ==========  ===============================
+
+The run on the RTL of commit bdd36d0 reads::
+
+   PASS  bench        17 of 17 items passed, 43 s
+   PASS  mutants      2 of 2 items passed, 347 s
+
+Three of its catches (7, 10 and 21) are hangs of the framing run, which
+reports errors from the first transfers on and is then stopped at its time
+limit. The
+coverage run on the same RTL reads::
+
+   PASS  coverage     3 of 3 items passed, 32 s
+
+with 99.17% of lines (1,191 of 1,201) and 98.82% of branches (418 of 423).
+Not reached are a request lost while the handshake is busy, the saturation
+of the derotator output, the negative saturation of the Farrow output and
+the late-start load of a beam's timing integral.
+
+2. Checks added at release 1.0
+------------------------------
+
+The first run on the complete RTL caught 25 of 30 and 14 of 20. The bench
+then gained four checks, each justified by the specification and each seen
+to fail on its mutant:
 
 - the round-robin order of the beam port under short stalls (the egress
   arbiter's last-served state);
@@ -16,28 +54,31 @@ mutant:
 - random APB address, data and direction while PSEL is 0 (the bridge's
   write-data load).
 
-A new model case, low_level, runs the loops on magnitudes below 2^16, so the
+A model case, low_level, runs the loops on magnitudes below 2^16, so the
 timing discriminator's low bits are not shifted away.
 
-The run on the final RTL of this landing (``make mutants``, RTL of commit
-bd1a8c4) reads::
+3. Release 1.1
+--------------
 
-   PASS  mutants      2 of 2 items passed, 164 s
+With the timing-loop change the bench's own reference of the Farrow
+resampler follows the central interval, y[n] = x(n - 0.5 + mu). The resets,
+swap and framing runs compare every beat against that reference, and the
+other runs against the model's cases. The run brought no new survivor, so
+no test was added. Mutant 15 left the draw, because the register that it
+changed (the magnitude at offset -1) was removed when the timing
+discriminator moved to offsets 0 and +1.
 
-with 28 of 30 caught overall and 16 of 20 in control logic. The survivors of
-this run and of the run before it have no port-level test, for the reasons
-below (93 survived only the earlier run).
+4. Survivors
+------------
+
+The survivors of the release 1.1 run are given in the following table, with
+the reason that no port shows them.
 
 ==== =========================================== =================================================
 no.  mutant                                      why no port can show it
 ==== =========================================== =================================================
-15   peak search, early magnitude bit 2 on the   The register only changes on edges where the
-     hold path (beam 1)                          window is out of order, which the beam's clock
-                                                 gate never passes between capture and use.
 26   MAC seq_run of beam 2 stuck at 1            A disabled beam computes with zero weights, and
                                                  the tracker ignores its output. Only power moves.
-93   correlator read enable stuck at 1           Extra reads of the delay line whose data is never
-                                                 used, and which never meet a write.
 101  configuration commit stuck at 1             The acknowledge comes early, but the response is
                                                  ready long before the bridge can see it through
                                                  its pclk synchronizer.
@@ -49,32 +90,31 @@ no.  mutant                                      why no port can show it
      cycle                                       position, used only with the beam's valid flag.
 ==== =========================================== =================================================
 
-Unit-boundary assertions
-------------------------
+108 changes nothing that the specification states. It loads beam 0's
+pending offset in every cycle and not only with beam 0's sum. The offset
+comes from the symbol position, which every beam shares, so the bank still
+carries beam 0's own offset whenever its sum is new. Only ``corr_offset``
+of a frame without a new beam-0 sum differs, and the specification (8.3)
+gives ``corr_offset`` a meaning only together with ``corr_valid``.
 
-Five of these survivors break a behaviour that the specification states at a
-unit boundary. The testbench now checks each of them with an assertion on
-internal signals, in its section "Unit boundaries, RTL only".
+5. Unit-boundary assertions
+---------------------------
 
-These assertions cannot be part of the bench that sign-off runs. Sign-off
-builds the bench for the RTL, both netlists and the mutants with the same
-defines (``FUNCTIONAL`` and ``UNIT_DELAY``), it hands the netlists and the
-mutated design to the bench as one flat ``ulbf`` module, and its design check
-rejects any reference into ``dut`` in the preprocessed bench. The section is
-therefore compiled only when ``ULBF_UNIT_CHECKS`` is defined, which sign-off
-never does. With sign-off's defines, ``verilator -E`` gives the same 1,991
-lines of bench before and after the change, so the netlist and mutant runs
-are unchanged. It follows that the sign-off mutant count does not move, and
-these five remain survivors of ``make mutants`` until a port-level test is
-found for them.
+26, 101, 102 and 103, and 93 of an earlier draw, break a behaviour that the
+specification states at a unit boundary. The testbench checks each of them
+with an assertion on internal signals, in its section "Unit boundaries, RTL
+only", which is compiled only when ``ULBF_UNIT_CHECKS`` is defined. Sign-off
+never defines it, so its mutant count does not include these checks.
 
-The assertions run in ``make bench-units``, part of ``make ci``, which
-builds the bench on the RTL with the command that sign-off logs for its
-bench build (``bench/build.log.cmd``), with ``-DULBF_UNIT_CHECKS`` added, and
-runs all 12 runs. Each survivor was applied by hand to a copy of
-the RTL and run through all 12 runs of the bench, with and without the
-define. Without it every run passed, so the hand-made change still survives
-the port checks. With it the assertion failed in the runs below.
+The assertions run in ``make bench-units``, part of ``make ci``, which builds
+the bench on the RTL with the command that sign-off logs for its bench build,
+with ``-DULBF_UNIT_CHECKS`` added, and runs all 12 runs. On the RTL of commit
+bdd36d0 all 12 pass.
+
+Each survivor was applied by hand to a copy of the RTL of commit bd1a8c4 and
+run through all 12 runs, with and without the define. Without it every run
+passed. With it the assertion failed in the runs given in the following
+table.
 
 ==== ============================ ========================================= ==========================
 no.  assertion                    stated behaviour                          runs failed (of 12)
@@ -101,51 +141,56 @@ no.  assertion                    stated behaviour                          runs
                                   8.1).                                     framing seed 1
 ==== ============================ ========================================= ==========================
 
-The first failure of each reads::
+The lines of 26, 101, 102 and 103 are the same in release 1.1. The
+hand-made runs were not repeated on it.
 
-   26   ERROR at 48423.232 ns: beam 2: MAC clock gate open in a frame that the beam does not compute
-   93   ERROR at 59.829 ns: beam 0: delay line accessed without a sample of the beam
-   101  ERROR at 774.114 ns: configuration response changed while the acknowledge was up
-   102  ERROR at 3642.650 ns: beam 1: mac_sample changed at the end of phase 5
-   103  ERROR at 10886.436 ns: out_* flags changed while out_toggle held
+6. Assertions in sign-off's mutant runs
+---------------------------------------
 
-The hand-made changes follow the mutants' descriptions. 26 forces only the
-MAC's copy of beam 2's run flag, 102 inverts the load condition of beam 1
-alone (through a beam parameter added to the copy of the MAC), and 103 lets
-``out_long`` alone load ``last_long_q`` on every clk_dfe edge out of reset.
-The line of mutant 93 (``g_delay_port[1].read_now``) was removed when the
-delay-line access was rewritten in commit bd1a8c4. The same fault was
-applied to the current RTL instead, with the read qualifier of the
-delay-macro enable (a valid sample and a full line) forced to 1 for every
-beam.
+Sign-off builds its mutants from the RTL as Yosys reads it, with
+``read_slang --ignore-assertions``, ``flatten`` and ``chformal -remove``, and
+simulates the bench against the resulting flat ``ulbf``. Four ways of
+carrying the assertions into those runs were tried on a copy of the working
+tree, each with a mutant run, with the results in the following table.
 
-On the unmodified RTL the bench built with ``ULBF_UNIT_CHECKS`` passes all
-12 runs with no assertion failure. A sign-off run of the working tree with
-``--only lock,design,bench`` reads::
+==================================================== ==================================================
+form                                                 result
+==================================================== ==================================================
+``response_held`` written in ``ulbf_config_regs``    101 survives. The mutated top holds no assertion.
+an ``[[extra_bench]]`` of the bench with             The check ends in ERROR: the bench does not build
+``ULBF_UNIT_CHECKS`` defined                         against the flat top. An extra bench also does not
+                                                     count at a release.
+an assertion module under ``[[mutants.keep]]``,      The check fails, because Yosys removes an instance
+with inputs only                                     whose outputs nothing reads. 101 survives.
+assertion modules under ``[[mutants.keep]]`` that    101, 102 and 103 are caught (control 19 of 20). The
+pass ``mac_sample`` and the configuration            modules' pins join the draw and move it. One of
+acknowledge through                                  them, the clock pin of the handshake module stuck
+                                                     at 0, survives, and 26 leaves the draw (all 29
+                                                     of 30).
+==================================================== ==================================================
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 17 s
-   PASS  bench        17 of 17 items passed, 41 s
+The failures read::
 
-Survivors without a stated behaviour
-------------------------------------
+   error run: the bench does not build: %Error: tb/ulbf_tb.sv:2162:24: Can't find definition of 'dfe_clock' in dotted variable/method: 'dut.dfe_clock'
+   fail keep/ulbf_config_check: the design has 0 instances of this module
 
-15 and 108 change nothing that the specification states, so no assertion
-was added for them. Both hand-made changes also pass all 12 runs with
-``ULBF_UNIT_CHECKS`` defined.
+and the catches of the last form::
 
-- 15 changes beam 1's early magnitude only on gated edges without an
-  in-order sum. From the capture at offset -1 until the discriminator reads
-  it, every edge of the beam's clock carries an in-order sum, and a window
-  that breaks in between is discarded, so the discriminator always reads the
-  magnitude at offset -1 (specification 4.6). What the register holds
-  outside that span is not specified.
-- 108 loads beam 0's pending offset in every cycle and not only with beam
-  0's sum. The offset comes from the symbol position, which every beam
-  shares, so the bank still carries beam 0's own offset whenever its sum is
-  new. Only ``corr_offset`` of a frame without a new beam-0 sum differs, and
-  the specification (8.3) gives ``corr_offset`` a meaning only together with
-  ``corr_valid``.
+   %Error: ulbf_config_check.sv:29: Assertion failed in ulbf_tb.dut.u_apb_regs.u_config_check.response_held: 'assert' failed.
+   %Error: ulbf_frame_check.sv:49: Assertion failed in ulbf_tb.dut.u_frame_check.g_beam[1].mac_sample_held: 'assert' failed.
+   %Error: ulbf_frame_check.sv:44: Assertion failed in ulbf_tb.dut.u_frame_check.out_flags_held: 'assert' failed.
 
-Not run: ``make mutants`` and the gate-level simulation. The netlist runs
-were not repeated, because the bench that they compile has not changed.
+The last form is the only one that reaches the mutant runs. It needs a
+pass-through module on two functional nets of the RTL, two more files in
+the design's list and two ``[[mutants.keep]]`` entries. It has not been
+adopted, because it would change the design's functional nets for the sake
+of the draw. A check of ``mac_sample`` at the top level does not catch 26: with
+it applied by hand, all 12 runs pass, because only the MAC's clock gate
+shows the fault.
+
+7. Not run
+----------
+
+The gate-level simulation and the hand-made mutant runs of section 5 were
+not run on release 1.1. The pass-through form of section 6 was not taken
+through synthesis.

@@ -1431,8 +1431,11 @@ module ulbf_tb;
       fail("no tracking update of the model reached the output");
     end
 
+    // Referred to frame timing. At mu = 0 y[n] is x(n - 0.5), so half a
+    // sample is added to the measured transfer-to-transfer time.
     $display("FIGURE products_per_10_cycles %0.3f", worst_products);
-    $display("FIGURE beam_latency_ns %0.3f", worst_latency);
+    $display("FIGURE beam_transfer_latency_ns %0.3f", worst_latency);
+    $display("FIGURE beam_latency_ns %0.3f", worst_latency + sample_ns / 2.0);
     $display("FIGURE update_latency_samples %0.2f", worst_update);
   endtask
 

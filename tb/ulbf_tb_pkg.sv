@@ -129,21 +129,22 @@ package ulbf_tb_pkg;
   // Farrow resampler, one component
   // --------------------------------------------------------------------------
 
+  // Central interval, y[n] = x(n - 0.5 + mu). 43691 / 2^21 is close to 1/48.
   function automatic longint farrow(longint xm2, longint xm1, longint x0, longint x1, longint m);
     longint a;
-    longint b;
-    longint c;
+    longint d;
+    longint e;
     longint h1;
     longint h2;
     longint h3;
 
     a  = (x1 - xm2) + 3 * (xm1 - x0);
-    b  = 3 * (xm1 + x1 - 2 * x0);
-    c  = xm2 - 6 * xm1 + 3 * x0 + 2 * x1;
-    h1 = b + ((m * a) >>> 16);
-    h2 = c + ((m * h1) >>> 16);
-    h3 = (m * h2) >>> 16;
-    return sat16(x0 + ((h3 * 10923 + 32768) >>> 16));
+    e  = (xm2 + x1) - (xm1 + x0);
+    d  = x0 - xm1;
+    h1 = 3 * e + ((m * a) >>> 15);
+    h2 = 24 * d - a + ((m * h1) >>> 15);
+    h3 = -3 * e + ((m * h2) >>> 15);
+    return sat16(((24 * (xm1 + x0) + h3) * 43691 + (longint'(1) << 20)) >>> 21);
   endfunction
 
   // --------------------------------------------------------------------------
