@@ -199,6 +199,28 @@ L1   high     The bench's workload keeps one alignment of  None in release 1.1. 
               pattern the transfer-to-transfer time        spread; one more clk_io period must come
               spreads from 71.6 to 81.4 ns, 85.5 ns        out upstream of the egress.
               referred (release 1.0: up to 84.7 ns).
+U1   high     The same case as L1, from the specification  As L1.                                       as L1                         open
+              alone: 81.4 ns plus 4.07 ns is 85.45 ns.
+U2   medium   A symbol followed by one 30 dB stronger      e_t clamped at +-1024, about four times the  model test of the clamp;      pass
+              puts a strong product into the sum at offset noise at lock (4.6): one symbol moves mu by  bench run fractional (fails
+              +1; with the clamp at 16,384 and KI_T = 5    0.06 sample at most.                         with the old clamp)
+              one symbol moved mu by up to 1.0 sample
+              (0.18 sample spread in a float model).
+U3   low      With THRESHOLD at 0 a blanked input still    THRESHOLD must lie above the noise-only      bench run noise_gap           stated
+              updates the words (the CORDIC of a zero sum  peak, stated with the reason (4.6). The
+              gives 0.28 turn), and at 2 magnitudes of 1   rule of release 1.0 is kept.
+              or 2 LSB give a full-scale e_t.
+U4   low      The long-prefix zero lies up to 0.13 sample  The bias and its cause stated (4.6); two     model test of the long-prefix listed
+              from lock in a band-limited float model,     symbols in 112 move a locked beam by well    response
+              more than the 0.05 first stated.             under the loop's noise.
+U5   low      The loop gain holds only near mu_0 = 0; the  The time constant's range and the            none yet: no model or bench   open
+              slope falls to about -190 at mu_0 = 0.44,    acquisition time stated (4.6).               run starts at MU_INIT = -0.5
+              and a start at mu = -0.5 took 97 symbols to
+              reach 1/e.
+U6   low      Three sentences disagreed: where the         Corrected in 4.5, 4.6 and 5.2.               reading of the specification  pass
+              correlation peaks, the slope per sample of
+              delay (506, not 630), and the update
+              latency without the look-ahead.
 ==== ======== ============================================ ============================================ ============================= ==========
 
 T3 holds to about 0.05 sample: over 5,000 long-prefix symbols the response

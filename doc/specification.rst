@@ -392,8 +392,9 @@ d[n] = z[n-1024] and forms the product with its conjugate:
 p is forced to 0 while fewer than 1,024 samples of the beam have been written
 since its start, and for the samples with symbol index 1,024 to 1,087 of a
 long-prefix symbol. The latter leaves out the products of the first 64 prefix
-samples, so the correlation peaks at the symbol's last sample (mark + prefix +
-1,023) for both prefix lengths. At symbol index 1,088 of a long-prefix symbol
+samples, so for both prefix lengths the correlation of the input peaks at the
+symbol's last sample (mark + prefix + 1,023), and that of the interpolated
+output half a sample later at mu = 0 (section 4.6). At symbol index 1,088 of a long-prefix symbol
 the product is formed with each component of d halved (d >>> 1). With the
 interpolation point half way between samples, the first and the last
 product of a short-prefix window are each only half correlated, and the
@@ -434,8 +435,12 @@ receives min(Mp, 2^32 - 1) at every complete window. M0 and M1 are the
 magnitudes at offsets 0 and +1, and S0 is the sum at offset 0.
 
 The words are updated only if the beam's loop is enabled (LOOP.ENABLE) and Mp
-is at least THRESHOLD. Otherwise they keep their values, so a symbol without
-signal, or with the input blanked to zero, leaves both loops where they were.
+is at least THRESHOLD. Otherwise they keep their values, so with THRESHOLD
+above the noise-only peak a symbol without signal, or with the input blanked
+to zero, leaves both loops where they were. THRESHOLD must be set so: at 0 a
+blanked input still updates the words (the vectoring CORDIC of a zero sum
+returns 18,182, about 0.28 turn), and at a few LSB magnitudes of 1 or 2
+give a full-scale timing error.
 
 **Timing error.** An early-late difference of the magnitudes at offsets 0
 and +1, normalised by their mean. With the interpolation point at n - 0.5 for
@@ -447,9 +452,13 @@ after the expected end E, so the two magnitudes are equal at lock:
    Mm  = (M0 + M1) >> 1                            33-bit sum
    s   = max(0, bitlength(Mm) - 16)
    e_t = trunc( ((M1 >> s) - (M0 >> s)) * 16384 / (Mm >> s) )
-   e_t = clamp(e_t, -16384, 16384)                 e_t = 0 if Mm = 0
+   e_t = clamp(e_t, -1024, 1024)                   e_t = 0 if Mm = 0
 
-trunc rounds toward zero. The discriminator is taken about the expected end
+trunc rounds toward zero. The clamp is about four times the discriminator's
+noise at lock, and well above any response to a real timing error (about
+220 at the ends of the range). It keeps one symbol followed by a much
+stronger one, whose first sample enters the sum at offset +1, from moving mu
+by more than about 0.06 sample at KI_T = 5. The discriminator is taken about the expected end
 and not about the largest magnitude, because with random data the largest
 magnitude falls away from the expected end in about half the symbols, and
 an early-late difference about it averages to nothing. The whole-sample part
@@ -491,17 +500,26 @@ the residual frequency in increment units, because the prefix correlation
 turns by 1,024 times the residual per sample.
 
 Near lock, e_t is about -630 times (mu - mu_0) on short-prefix symbols, where
-mu_0 is the mu at which the beam's timing is right, that is about +630 times
-the timing error, and u moves mu by about 1.23 times that error. With random
+mu_0 is the mu at which the beam's timing is right. With the delay curve of
+section 4.5 that is about 506 times the timing error in samples of delay
+near the centre, and u moves mu by about 1.23 times (mu_0 - mu). With random
 data the timing discriminator's own noise is about 0.4 sample a symbol, so
 the timing loop is run on its integral path alone, with KP_T = 15 and
 KI_T = 5. The loop gain is then about 0.039 per symbol (a time constant of
-about 26 symbols) and the residual timing error spreads by about 0.06 sample.
+about 26 symbols) and the residual timing error spreads by about 0.06 sample,
+for mu_0 near 0. The slope falls toward the ends of the range (to about -190
+at mu_0 = 0.44 in a band-limited float model), so the time constant grows to
+about 90 symbols there, and a beam started from MU_INIT at one end of the
+range takes about 70 to 100 symbols to settle.
 The integral path alone makes a first-order loop, because mu acts on the
 timing directly, and a proportional term would only pass the noise through.
-On long-prefix symbols the slope is about -270, and the zero lies within
-about 0.05 sample of lock (the magnitude's 3/8 approximation weights the
-halved product's missing quadrature part). The reset values of LOOP keep
+On long-prefix symbols the slope is about -270, and the zero lies about 0.05
+sample of mu from lock in the reference model's runs (up to about 0.1 in a
+float model of a band-limited signal), because the magnitude's 3/8
+approximation weights the quadrature part of the half-correlated product at
+offset +1, which the halved product at offset 0 lacks. Two symbols in 112
+have the long prefix, so the bias moves a locked beam by well under the
+loop's noise. The reset values of LOOP keep
 release 1.0's gains.
 
 The new words cross to clk_trk and are applied at symbol index 48 of the next
@@ -581,8 +599,11 @@ The limit is 64 samples, so that the update lands inside the next prefix. The
 window closes at w = 16, the peak search, the two CORDIC and divider passes
 and the PI updates take about 10 samples for four beams, and the words apply
 at symbol index 48, which is 49 samples after the symbol end. With about 3
-samples of pipeline from the antenna port to the tracker the total is about
-52 samples.
+samples of pipeline from the antenna port to the tracker and the resampler's
+one sample of look-ahead, the total is about 53 to 55 samples. The
+testbench measures 58.8 samples on the workload, from the antenna transfer
+of a symbol's last sample to the transfer of the beat that carries sample 48
+of the next, which bounds the figure from above.
 
 6. Memories
 ===========

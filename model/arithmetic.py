@@ -7,6 +7,10 @@ ATAN_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1)
 
 CORDIC_GAIN_INVERSE = 19898
 
+# About four times the discriminator's noise at lock, so that one symbol with
+# a large power step into the next cannot move mu by a whole sample
+TIMING_ERROR_LIMIT = 1024
+
 
 # ----------------------------------------------------------------------------
 # Integer operations
@@ -125,7 +129,7 @@ def timing_error(on_time, late):
         return 0
     shift = max(0, mean.bit_length() - 16)
     error = trunc_divide(((late >> shift) - (on_time >> shift)) * 16384, mean >> shift)
-    return max(-16384, min(16384, error))
+    return max(-TIMING_ERROR_LIMIT, min(TIMING_ERROR_LIMIT, error))
 
 
 def vector_angle(sum_i, sum_q):

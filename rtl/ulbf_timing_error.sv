@@ -19,7 +19,7 @@ module ulbf_timing_error (
 );
 
   localparam int          STEPS_PER_CYCLE = 2;
-  localparam logic [15:0] ERROR_LIMIT     = 16'd16384;
+  localparam logic [15:0] ERROR_LIMIT     = 16'd1024;
 
   function automatic logic [5:0] bit_length(input logic [31:0] value);
     bit_length = '0;
@@ -128,7 +128,7 @@ module ulbf_timing_error (
 
   logic [15:0] error_abs;
 
-  assign error_abs = clamp_q ? ERROR_LIMIT : {2'b00, quotient_q[15:2]};
+  assign error_abs = clamp_q || quotient_q[15:2] > 14'(ERROR_LIMIT) ? ERROR_LIMIT : {2'b00, quotient_q[15:2]};
 
   always_comb begin
     if (zero_q) begin

@@ -212,8 +212,10 @@ class Kernels(unittest.TestCase):
         self.assertEqual(arithmetic.timing_error(71, 72), 230)
         self.assertEqual(arithmetic.timing_error(1000000, 1010000), 163)
         self.assertEqual(arithmetic.timing_error(1010000, 1000000), -163)
-        self.assertEqual(arithmetic.timing_error(0, 5), 16384)
-        self.assertEqual(arithmetic.timing_error(3, 0), -16384)
+        self.assertEqual(arithmetic.timing_error(1000, 1064), 1016)
+        self.assertEqual(arithmetic.timing_error(1000, 1065), 1024)
+        self.assertEqual(arithmetic.timing_error(0, 5), 1024)
+        self.assertEqual(arithmetic.timing_error(3, 0), -1024)
         self.assertEqual(arithmetic.timing_error(0, 1), 0)
 
 
