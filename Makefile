@@ -122,6 +122,7 @@ include scripts/scan_shift/scan_shift.mk
 include scripts/clocks/clocks.mk
 include scripts/crossings/crossings.mk
 include scripts/views/views.mk
+include scripts/latency/latency.mk
 
 SIGNOFF      = signoff run signoff/ulbf.toml -j $(NUM_CORES)
 SIGNOFF_OUT := $(CURDIR)/build/signoff-runs

@@ -652,6 +652,21 @@ module ulbf_tb;
   logic [66:0] last_beam_payload  = '0;
   realtime     last_beat_time     = 0.0;
 
+  // Antenna transfers against the frame
+  //
+  // +align=N puts the first sample of every beat on clk_io phase N % 5,
+  // counted from the edge on which the port leaves reset (the frame counter
+  // starts a fixed number of clk_dfe edges later), and on the second slot of
+  // the adjacent pair when N / 5 is 1.
+  // Ten alignments: 5 clk_io phases of the pair in two frames, 2 slots for a beat's first sample
+  bit          align_forced       = 1'b0;
+  int          align_request      = 0;
+  int          align_origin       = 0;
+  bit          align_origin_known = 1'b0;
+  int          mark_io            = -1;
+  int          align_seen         = -1;
+  bit          align_mixed        = 1'b0;
+
   // beam_tready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_STALLS = 1;
@@ -754,6 +769,37 @@ module ulbf_tb;
 
   function automatic void drive_ports();
     bit slot;
+    int phase;
+    int alignment;
+
+    // Alignment origin
+    if (!rst_n) begin
+      align_origin_known = 1'b0;
+    end else if (!align_origin_known && ant_tready) begin
+      align_origin       = io_cycle;
+      align_origin_known = 1'b1;
+    end
+
+    // Alignment of each symbol, from its first two transfers
+    if (ant_fired && measure) begin
+      if (mark_io >= 0) begin
+        alignment = (mark_io - align_origin) % 5;
+        if (io_cycle - mark_io == 4) begin
+          alignment += 5;
+        end else if (io_cycle - mark_io != 1) begin
+          align_mixed = 1'b1;
+        end
+        if (align_seen < 0) begin
+          align_seen = alignment;
+        end else if (alignment != align_seen) begin
+          align_mixed = 1'b1;
+        end
+        mark_io = -1;
+      end
+      if (ant_tuser[0]) begin
+        mark_io = io_cycle;
+      end
+    end
 
     // Antenna stream at 2 slots in every 5 clk_io cycles, adjacent
     if (ant_fired) begin
@@ -761,13 +807,20 @@ module ulbf_tb;
       if (ant_queue.size() > 0) void'(ant_queue.pop_front());
       ant_fired = 1'b0;
     end
-    slot = over_rate || (io_cycle % 5) < 2;
+    phase = (io_cycle + 1 - align_origin) % 5;
+    if (align_forced) begin
+      slot = over_rate || (phase - align_request % 5 + align_request / 5 + 5) % 5 < 2;
+    end else begin
+      slot = over_rate || (io_cycle % 5) < 2;
+    end
     if (!ant_tvalid && slot && ant_queue.size() > 0) begin
       if (ant_queue[0].gap > 0) begin
         ant_queue[0].gap--;
         if (ant_queue[0].gap == 0) begin
           void'(ant_queue.pop_front());
         end
+      end else if (align_forced && ant_queue[0].tuser[0] && phase != align_request % 5) begin
+        // A symbol's first sample waits for its phase
       end else begin
         ant_tvalid = 1'b1;
         ant_tdata  = ant_queue[0].tdata;
@@ -1402,10 +1455,26 @@ module ulbf_tb;
     int  first;
     int  last;
 
+    if ($value$plusargs("align=%d", align_request)) begin
+      if (align_request >= 0 && align_request <= 9) begin
+        align_forced = 1'b1;
+      end else begin
+        fail($sformatf("+align=%0d is outside 0 to 9", align_request));
+      end
+    end
+
     power_up();
     measure = 1'b1;
     run_case("workload");
     measure = 1'b0;
+
+    // Alignment reached
+    if (align_seen < 0 || align_mixed) begin
+      fail("the symbols did not keep one alignment of their transfers");
+    end else if (align_forced && align_seen != align_request) begin
+      fail($sformatf("the transfers took alignment %0d, not %0d", align_seen, align_request));
+    end
+    note($sformatf("transfer alignment %0d", align_seen));
 
     // Output rate from the first beat of each beam's second symbol to the
     // first beat of its last complete one, in whole sample periods
