@@ -193,13 +193,13 @@ T3   medium   On a long-prefix window the sum at offset +1 Product at long-prefi
               holds a half-correlated product and the one  with the delayed sample halved (4.5).        response; bench run           the bias
               at offset 0 none, so e_t is biased (-114 at                                               long_prefix                   listed
               mu = 0) and the zero lies at mu = -0.5.
-L1   high     The bench's workload keeps one alignment of  None in release 1.1. The wait for the next   own alignment sweep of the    open
-              its transfers against the block's frame.     frame between the antenna port and the       workload (10 alignments)
-              Over the ten alignments of the sustained     tracker (13 to 20 clk_trk cycles) sets the
-              pattern the transfer-to-transfer time        spread; one more clk_io period must come
-              spreads from 71.6 to 81.4 ns, 85.5 ns        out upstream of the egress.
+L1   high     The bench's workload keeps one alignment of  The head capture takes a sample from the     make latency-sweep (10        pass
+              its transfers against the block's frame.     port register while the FIFO is empty, and   alignments of the workload)
+              Over the ten alignments of the sustained     each FIFO entry takes its selections when
+              pattern the transfer-to-transfer time        written, with no commit cycle (4.1); worst
+              spreads from 71.6 to 81.4 ns, 85.5 ns        alignment 74.9 ns, 78.96 ns referred (5.1).
               referred (release 1.0: up to 84.7 ns).
-U1   high     The same case as L1, from the specification  As L1.                                       as L1                         open
+U1   high     The same case as L1, from the specification  As L1.                                       as L1                         pass
               alone: 81.4 ns plus 4.07 ns is 85.45 ns.
 U2   medium   A symbol followed by one 30 dB stronger      e_t clamped at +-1024, about four times the  model test of the clamp;      pass
               puts a strong product into the sum at offset noise at lock (4.6): one symbol moves mu by  bench run fractional (fails

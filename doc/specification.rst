@@ -190,13 +190,19 @@ least its own minimum length.
 A transfer happens on a clk_io edge with ``ant_tvalid`` and ``ant_tready``
 both 1. The sustained rate is 2 transfers in every 5 clk_io cycles, and
 transfers may be adjacent. ``ant_tready`` is 0 in reset and while the FIFO is
-full. Each transfer is registered at the port and then written into the
-4-entry FIFO. With each sample the FIFO entry keeps ``ant_tuser`` and the
-pending set selection of every beam (section 4.2).
+full. Each transfer is registered at the port and written into the 4-entry
+FIFO on the next clk_io edge. With each sample the FIFO entry keeps
+``ant_tuser`` and the pending set selection of every beam, including a
+section-control transfer accepted on the same edge as the sample (section
+4.2).
 
 The clk_dfe side runs a free-running frame counter (phase 0 to 9). At each
-frame start it takes one sample from the FIFO if there is one. A frame without
-a sample is idle.
+frame start it takes one sample if there is one, captured at the end of
+phase 8: the oldest FIFO entry, or, while the FIFO is empty, the sample still
+in the port register, whose entry is then stepped over when it is written. The
+source is chosen one edge earlier, at the end of phase 7, on which no clk_io
+edge falls once the datapath has left reset (section 3.1), so the choice
+cannot change between the two edges. A frame without a sample is idle.
 
 Symbols are framed on clk_dfe as each sample leaves the FIFO. The symbol length
 L is 1,096 samples (72-sample prefix) or 1,160 samples (136-sample prefix,
@@ -563,7 +569,7 @@ following table.
 ================================================== ======
 stage                                              ns
 ================================================== ======
-port register, selection write, FIFO and staging   8.1
+port register and head capture (3 clk_dfe cycles)  2.4
 FIFO wait after an adjacent transfer               6.5
 MAC, 8 products and pipeline (14 clk_dfe cycles)   11.4
 crossing to clk_trk and beam slot                  8.1
@@ -572,7 +578,7 @@ Farrow, NCO and output (11 clk_trk cycles)         17.9
 pairing (1 sample)                                 8.1
 pairing to transfer, 10 clk_trk cycles             16.3
 half-sample reference                              4.1
-sum of the worst cases                             88.6
+sum of the worst cases                             82.9
 ================================================== ======
 
 The rows are the worst case of each stage, and their sum is above the limit.
@@ -581,16 +587,28 @@ an adjacent transfer starts its frame later, and so waits less for its beam
 slot. A completed beat whose beam buffer is empty is offered to the port on
 the clk_io edge on which it completes, so pairing to transfer takes 9
 clk_trk cycles where the pairing edge is a clk_io edge and 10 otherwise
-(11 in release 1.0). The workload run of the testbench, at the sustained
-rate with adjacent transfers, measures 74.9 ns from transfer to transfer,
-78.96 ns referred, a margin of 2.4 ns. The workload keeps one alignment of
-its transfers against the block's frame. Over the ten alignments of the
-sustained pattern the transfer-to-transfer time spreads from 71.6 to
-81.4 ns (release 1.0: 71.6 to 84.7 ns), so the worst alignment reads
-85.5 ns referred, over the limit. The spread comes mostly from the wait for
-the next frame between the antenna port and the tracker's capture (13 to
-20 clk_trk cycles). A deeper pipeline anywhere on this path must be checked
-against these figures.
+(11 in release 1.0). While the FIFO is empty the head capture takes a sample
+from the port register, so a sample that finds the FIFO empty waits at most
+for the next phase-8 edge.
+
+The testbench measures the figure on the workload and on each of the ten
+alignments of the sustained pattern against the frame (the pattern repeats
+every 5 clk_io cycles, two frames, and a beat's first sample can take either
+slot of an adjacent pair). The results are given in the following table.
+
+===================================== ================== ================
+run                                   transfer to        referred (ns)
+                                      transfer (ns)
+===================================== ================== ================
+workload (alignment 1)                68.4               72.4
+ten alignments, best                  65.1               69.2
+ten alignments, worst                 74.9               78.96
+===================================== ================== ================
+
+The worst alignment leaves a margin of 2.4 ns. In release 1.0, whose FIFO
+took a sample only a clk_io cycle after it was written, the same alignments
+spread from 71.6 to 84.7 ns transfer to transfer. A deeper pipeline anywhere
+on this path must be checked against these figures.
 
 5.2 Symbol end to new words
 ---------------------------
@@ -601,7 +619,7 @@ and the PI updates take about 10 samples for four beams, and the words apply
 at symbol index 48, which is 49 samples after the symbol end. With about 3
 samples of pipeline from the antenna port to the tracker and the resampler's
 one sample of look-ahead, the total is about 53 to 55 samples. The
-testbench measures 58.8 samples on the workload, from the antenna transfer
+testbench measures 58.0 samples on the workload, from the antenna transfer
 of a symbol's last sample to the transfer of the beat that carries sample 48
 of the next, which bounds the figure from above.
 

@@ -82,6 +82,9 @@ module ulbf
 
   // Section control, clk_io
   logic [NB-1:0][3:0]    armed_set;
+  logic                  arriving_valid;
+  logic [1:0]            arriving_beam;
+  logic [3:0]            arriving_set;
 
   // Weights and MACs, clk_dfe
   logic [NB-1:0][20:0]   weight_word;
@@ -167,6 +170,9 @@ module ulbf
     .ant_tdata       (ant_tdata),
     .ant_tuser       (ant_tuser),
     .armed_set       (armed_set),
+    .arriving_valid  (arriving_valid),
+    .arriving_beam   (arriving_beam),
+    .arriving_set    (arriving_set),
     .beam_enable     (cfg_beam_enable),
     .seq_phase       (seq_phase),
     .seq_valid       (seq_valid),
@@ -194,7 +200,10 @@ module ulbf
     .sc_ready       (sc_ready),
     .sc_beam        (sc_beam),
     .sc_set         (sc_set),
-    .armed_set      (armed_set)
+    .armed_set      (armed_set),
+    .arriving_valid (arriving_valid),
+    .arriving_beam  (arriving_beam),
+    .arriving_set   (arriving_set)
   );
 
   // --------------------------------------------------------------------------

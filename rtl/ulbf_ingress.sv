@@ -16,6 +16,9 @@ module ulbf_ingress
   input  logic [159:0]               ant_tdata,
   input  logic [1:0]                 ant_tuser,
   input  logic [ULBF_BEAMS-1:0][3:0] armed_set,
+  input  logic                       arriving_valid,
+  input  logic [1:0]                 arriving_beam,
+  input  logic [3:0]                 arriving_set,
 
   // Configuration, clk_dfe
   input  logic [ULBF_BEAMS-1:0]      beam_enable,
@@ -47,6 +50,7 @@ module ulbf_ingress
   localparam int          NB           = ULBF_BEAMS;
   localparam logic [10:0] SHORT_LENGTH = 11'(FFT_SIZE + PREFIX_SHORT);
   localparam logic [10:0] LONG_LENGTH  = 11'(FFT_SIZE + PREFIX_LONG);
+  localparam logic [3:0]  SELECT_PHASE = 4'(FRAME_CYCLES - 3);
   localparam logic [3:0]  HEAD_PHASE   = 4'(FRAME_CYCLES - 2);
   localparam logic [3:0]  LAST_PHASE   = 4'(FRAME_CYCLES - 1);
   localparam logic [3:0]  DONE_PHASE   = 4'(MAC_DONE_PHASE);
@@ -85,6 +89,7 @@ module ulbf_ingress
   // Sample FIFO
   // ==========================================================================
 
+  logic                 select_phase;
   logic                 fifo_read;
   logic                 fifo_available;
   logic [161:0]         fifo_data;
@@ -97,10 +102,14 @@ module ulbf_ingress
     .io_reset       (io_reset),
     .write_enable   (port_accept),
     .write_data     ({port_user_q, port_data_q}),
-    .write_set      (armed_set),
     .write_level    (fifo_level),
+    .armed_set      (armed_set),
+    .arriving_valid (arriving_valid),
+    .arriving_beam  (arriving_beam),
+    .arriving_set   (arriving_set),
     .dfe_clock      (dfe_clock),
     .dfe_reset      (dfe_reset),
+    .select_enable  (select_phase),
     .read_enable    (fifo_read),
     .read_available (fifo_available),
     .read_data      (fifo_data),
@@ -145,16 +154,17 @@ module ulbf_ingress
     end
   end
 
-  assign head_phase = phase_q == HEAD_PHASE;
-  assign frame_end  = phase_q == LAST_PHASE;
+  assign select_phase = phase_q == SELECT_PHASE;
+  assign head_phase   = phase_q == HEAD_PHASE;
+  assign frame_end    = phase_q == LAST_PHASE;
 
   // --------------------------------------------------------------------------
   // FIFO head and staging
   // --------------------------------------------------------------------------
 
-  // The head entry is captured one cycle before the frame starts, so the
+  // The head sample is captured one cycle before the frame starts, so the
   // FIFO crossing ends in plain registers and the framing decision starts
-  // from them. An entry that is not yet committed is captured but unused.
+  // from them.
   always_ff @(posedge dfe_clock) begin
     if (dfe_reset) begin
       head_valid_q <= 1'b0;

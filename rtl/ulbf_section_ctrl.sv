@@ -14,8 +14,11 @@ module ulbf_section_ctrl
   input  logic [1:0]                 sc_beam,
   input  logic [3:0]                 sc_set,
 
-  // Pending selections
-  output logic [ULBF_BEAMS-1:0][3:0] armed_set
+  // Pending selections and the transfer in the port register
+  output logic [ULBF_BEAMS-1:0][3:0] armed_set,
+  output logic                       arriving_valid,
+  output logic [1:0]                 arriving_beam,
+  output logic [3:0]                 arriving_set
 );
 
   logic       port_valid_q;
@@ -43,9 +46,9 @@ module ulbf_section_ctrl
   // Pending selections
   // --------------------------------------------------------------------------
 
-  // A transfer lands one clk_io cycle after its edge. The ingress writes the
-  // selections into a FIFO entry one cycle after the entry's data, so a
-  // transfer on the edge of a marked sample still reaches that sample.
+  // A transfer lands one clk_io cycle after its edge. The ingress merges the
+  // port register into the selections itself, so a transfer on the edge of a
+  // marked sample still reaches that sample.
   for (genvar beam = 0; beam < ULBF_BEAMS; beam++) begin : g_beam
 
     always_ff @(posedge io_clock) begin
@@ -57,5 +60,9 @@ module ulbf_section_ctrl
     end
 
   end
+
+  assign arriving_valid = port_accept;
+  assign arriving_beam  = port_beam_q;
+  assign arriving_set   = port_set_q;
 
 endmodule
