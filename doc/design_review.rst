@@ -173,11 +173,13 @@ these rows.
 4. Timing-loop change for release 1.1
 =====================================
 
-The change of section 4.5 and 4.6 of the specification was reviewed in two
+The change of sections 4.5 and 4.6 of the specification was reviewed in two
 passes. The first worked cases through the plan of the change with float
 simulations of OFDM symbols (792 of 1,024 bins, both prefix lengths). The
 second was made on the changed specification alone, against the
-requirements. The findings are listed in the following table.
+requirements (U rows). The ingress change that answers L1 (sections 4.1 and
+5.1) was reviewed the same way, on the specification and the interface
+alone, with cycle models of the ingress rule (V rows). The findings are listed in the following table.
 
 ==== ======== ============================================ ============================================ ============================= ==========
 id   severity failing case                                 fix                                          cover                         status
@@ -221,6 +223,30 @@ U6   low      Three sentences disagreed: where the         Corrected in 4.5, 4.6
               correlation peaks, the slope per sample of
               delay (506, not 630), and the update
               latency without the look-ahead.
+V1   medium   A back-to-back burst leaves a sample in the  Stated: ready counts the port register as    ingress ready logic read;     stated
+              port register with the FIFO full; the text   an entry (4.1), as the design already does.  bench runs
+              counted the FIFO alone.
+V2   medium   A marked sample taken from the port register The bypassed sample comes with the merged    none directed yet (see below) stated
+              had no stated source for a selection of the  selections its entry will receive (4.1).
+              same edge.
+V3   medium   A clock gate held by its functional enable   Stated: every gate's test enable is scan_en  make scan-shift on the final  stated
+              would stop the chains in shift.              (2.3, 8.2), as the design already does.      netlist
+V4   low      "9 clk_trk cycles from a clk_io edge" cannot 9 or 10 cycles, whichever ends on a clk_io   reading of 5.1                pass
+              end on a clk_io edge.                        edge (5.1).
+V5   low      The ingress rows missed the worst wait (17   One row of 3 to 17 cycles; the beam-slot     make latency-sweep            pass
+              clk_dfe cycles) and claimed a compensation   argument removed; the bound rests on the
+              that the fixed beam slot does not give.      ten-alignment measurement (5.1).
+V6   low      "Before the symbol starts" and "leaves the   Cut-off at the edge of the marked sample;    reading of 4.1, 4.2 and the   pass
+              FIFO" disagree with the cut-off and with the "taken at the head capture" (4.1, 4.2,       interface
+              bypass.                                      interface 4).
+V7   low      74.9 ns is not a whole number of clk_io      Figures given as the testbench measures      reading of 5.1                stated
+              periods (23 periods are 74.87 ns).           them (5.1).
+V8   low      After a load from a state other than (0,0)   The first rise and the short cycle inside    four-state alignment run      stated
+              the first divided rise comes later, and      reset stated; div_phase from the first
+              div_phase can miss it.                       clk_io rise on (2.2).
+V9   low      A div_sync pulse just after rst_n rises is   Stated as undefined in the first 10 clk_dfe  none                          stated
+              neither applied nor recorded, against the    cycles after rst_n rises (interface 4).
+              interface's promise.
 ==== ======== ============================================ ============================================ ============================= ==========
 
 T3 holds to about 0.05 sample: over 5,000 long-prefix symbols the response
@@ -229,3 +255,7 @@ max + 3/8 min approximation weights the quadrature part of the product
 across the symbol end, which the halved product lacks; with an exact
 magnitude on the same data the zero lies at about +0.01. In the closed loop the
 effect is below the noise, because 2 of 112 symbols have the long prefix.
+
+The bench checks every beam's selection against the model, but no run is
+known to place a section-control transfer on the edge of a marked sample
+that finds the FIFO empty, so V2 has no directed cover yet.

@@ -145,16 +145,18 @@ macro                                     bank is the active bank of its beam in
                                           the sample's selection names that bank), it is dropped with
                                           PSLVERR: no write, read data 0. Otherwise it executes; the
                                           MAC never reads a bank that is not active.
-set swap and APB access to the bank       The swap happens when the symbol's first sample leaves the
-being selected                            FIFO. An access that executes before it reaches the bank; one
-                                          after it gets PSLVERR. Which comes first is free, so software
-                                          loads only a bank that no pending selection names, and checks
-                                          PSLVERR.
-two section-control transfers for one     The later one replaces the earlier one. Section 4.2 of the
-beam before the symbol starts             block specification gives the cut-off.
+set swap and APB access to the bank       The swap happens when the symbol's first sample is taken at
+being selected                            the head capture. An access that executes before it reaches
+                                          the bank; one after it gets PSLVERR. Which comes first is
+                                          free, so software loads only a bank that no pending selection
+                                          names, and checks PSLVERR.
+two section-control transfers for one     The later one replaces the earlier one if it is accepted on
+beam before the marked first sample       or before the edge that accepts the symbol's marked first
+                                          sample; otherwise it waits for the next mark (block
+                                          specification, section 4.2).
 section-control transfer on the edge      Applies to that symbol.
 that accepts the marked first sample
-CTRL enable write and a symbol start      Sampled when the first sample leaves the FIFO; which comes
+CTRL enable write and a symbol start      Sampled when the first sample is taken; which comes
                                           first is free.
 early, late or missing symbol marks       Section 4.1 of the block specification (MARK_EARLY,
                                           MARK_MISSING).
@@ -163,7 +165,9 @@ output backpressure                       Each beam buffers 4 beats. A beat that
                                           beam's buffer is full is dropped whole, and OVERFLOW is set.
                                           Beats are never split or reordered within a beam.
 div_sync outside reset                    Ignored; DIV_MISMATCH is set if it disagrees with the
-                                          running phase.
+                                          running phase. A pulse in the 10 clk_dfe cycles after
+                                          ``rst_n`` rises has no defined outcome: it may still load
+                                          the divider, or be neither applied nor recorded.
 STATUS clear and a new event              The bit stays set.
 LOOP, THRESHOLD write and a loop update   The update uses the values it finds; which comes first is
                                           free.

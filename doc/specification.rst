@@ -69,14 +69,18 @@ this phase.
 ``div_sync`` is registered once on the same early branch. While the reset of
 section 3 is asserted, a 1 in that register loads the state (1,1) at the next
 clk_dfe edge. clk_trk and clk_io therefore rise on the clk_dfe edge that
-follows the edge which samples ``div_sync`` high. Outside reset the register
+follows the edge which samples ``div_sync`` high, when the divider was in
+state (0,0) before the load. From another state the first divided rise can
+come up to 2 (clk_trk) or 4 (clk_io) clk_dfe cycles later, and the divided
+cycle around the load can be as short as 3 clk_dfe cycles; both happen only
+inside reset, and from the load on the edges keep the phase above. Outside reset the register
 never loads the divider, because a realignment there would shorten a divided
 cycle in traffic. A pulse that disagrees with the running phase (the divider
 is not in state (0,0) when the register holds 1) sets the sticky status bit
 DIV_MISMATCH instead.
 
 ``div_phase`` is 1 during exactly the clk_dfe cycle that ends with a clk_io
-rising edge. It is registered on an ordinary clk_dfe leaf and gives the
+rising edge, from the first clk_io rise after a load on. It is registered on an ordinary clk_dfe leaf and gives the
 neighbours the phase of clk_io at the boundary.
 
 2.3 Modes
@@ -92,7 +96,9 @@ func    0           0         clk_dfe, clk_trk, clk_io, pclk
 shift   1           1         scan_clk on every register
 ======= =========== ========= ====================================
 
-In shift mode the divided trees lose the divider's delay. The test input of
+In shift mode every clock gate is held open by its test enable, which is
+``scan_en``, so the gated registers shift whatever their functional enable
+holds. In shift mode the divided trees lose the divider's delay. The test input of
 each divided clock mux has a delay matched to the divider path, so hold
 between the trees can be repaired.
 
@@ -189,8 +195,9 @@ least its own minimum length.
 
 A transfer happens on a clk_io edge with ``ant_tvalid`` and ``ant_tready``
 both 1. The sustained rate is 2 transfers in every 5 clk_io cycles, and
-transfers may be adjacent. ``ant_tready`` is 0 in reset and while the FIFO is
-full. Each transfer is registered at the port and written into the 4-entry
+transfers may be adjacent. ``ant_tready`` is 0 in reset and while the FIFO
+entries and a sample in the port register number 4, so the port register
+always finds an entry free on the next edge. Each transfer is registered at the port and written into the 4-entry
 FIFO on the next clk_io edge. With each sample the FIFO entry keeps
 ``ant_tuser`` and the pending set selection of every beam, including a
 section-control transfer accepted on the same edge as the sample (section
@@ -200,11 +207,15 @@ The clk_dfe side runs a free-running frame counter (phase 0 to 9). At each
 frame start it takes one sample if there is one, captured at the end of
 phase 8: the oldest FIFO entry, or, while the FIFO is empty, the sample still
 in the port register, whose entry is then stepped over when it is written. The
-source is chosen one edge earlier, at the end of phase 7, on which no clk_io
+sample taken from the port register comes with the selections that its
+entry will receive, the pending selections merged with a section-control
+transfer in its port register, all held in clk_io registers that no clk_io
+edge changes before the capture. The source is chosen one edge earlier, at
+the end of phase 7, on which no clk_io
 edge falls once the datapath has left reset (section 3.1), so the choice
 cannot change between the two edges. A frame without a sample is idle.
 
-Symbols are framed on clk_dfe as each sample leaves the FIFO. The symbol length
+Symbols are framed on clk_dfe as each sample is taken at the head capture. The symbol length
 L is 1,096 samples (72-sample prefix) or 1,160 samples (136-sample prefix,
 ``ant_tuser[1]`` = 1 with the mark). The count below is the number of samples
 of the open symbol so far.
@@ -229,7 +240,8 @@ one followed by an early one.
 A transfer on the section-control port (``sc_valid`` and ``sc_ready`` on a
 clk_io edge) sets the pending selection of beam ``sc_beam`` to ``sc_set``.
 ``sc_set[3]`` picks the weight macro (bank) and ``sc_set[2:0]`` the set in it.
-A later transfer for the same beam before the symbol starts replaces the
+A later transfer for the same beam, on or before the clk_io edge that
+accepts the symbol's marked first sample, replaces the
 earlier one. ``sc_ready`` is 1 whenever the clk_io logic is out of reset.
 
 A selection applies to a symbol if its transfer is accepted on or before the
@@ -238,7 +250,7 @@ entry of that sample keeps the pending selections of that edge. A symbol that
 starts without a mark (MARK_MISSING) keeps the previous symbol's selections.
 
 Each beam is enabled by its bit in CTRL. The bit is sampled when a symbol's
-first sample leaves the FIFO, so an enable change takes effect at a symbol
+first sample is taken at the head capture, so an enable change takes effect at a symbol
 start. At that sample a beam is in one of four states.
 
 =========== ========================================= ==========================
@@ -569,8 +581,7 @@ following table.
 ================================================== ======
 stage                                              ns
 ================================================== ======
-port register and head capture (3 clk_dfe cycles)  2.4
-FIFO wait after an adjacent transfer               6.5
+transfer to frame start (3 to 17 clk_dfe cycles)   13.8
 MAC, 8 products and pipeline (14 clk_dfe cycles)   11.4
 crossing to clk_trk and beam slot                  8.1
 Farrow look-ahead (1 sample)                       8.1
@@ -578,23 +589,26 @@ Farrow, NCO and output (11 clk_trk cycles)         17.9
 pairing (1 sample)                                 8.1
 pairing to transfer, 10 clk_trk cycles             16.3
 half-sample reference                              4.1
-sum of the worst cases                             82.9
+sum of the worst cases                             87.8
 ================================================== ======
 
 The rows are the worst case of each stage, and their sum is above the limit.
-They do not all occur for one sample: a sample that waits in the FIFO behind
-an adjacent transfer starts its frame later, and so waits less for its beam
-slot. A completed beat whose beam buffer is empty is offered to the port on
-the clk_io edge on which it completes, so pairing to transfer takes 9
-clk_trk cycles where the pairing edge is a clk_io edge and 10 otherwise
-(11 in release 1.0). While the FIFO is empty the head capture takes a sample
-from the port register, so a sample that finds the FIFO empty waits at most
-for the next phase-8 edge.
+They do not all occur for one sample, and the bound rests on the
+measurement below. From the transfer to its frame start a sample waits 3 to
+17 clk_dfe cycles, depending on where the transfer falls against the frame
+and whether it is the second of an adjacent pair, and the rest of the path
+is fixed for each parity of the frame against clk_io. A completed beat whose
+beam buffer is empty is offered to the port on the clk_io edge on which it
+completes, so pairing to transfer takes 9 or 10 clk_trk cycles, whichever
+ends on a clk_io edge (11 in release 1.0). While the FIFO is empty the head
+capture takes a sample from the port register, so a sample that finds the
+FIFO empty waits at most for the next phase-8 edge.
 
 The testbench measures the figure on the workload and on each of the ten
 alignments of the sustained pattern against the frame (the pattern repeats
 every 5 clk_io cycles, two frames, and a beat's first sample can take either
-slot of an adjacent pair). The results are given in the following table.
+slot of an adjacent pair). The results, as the testbench measures them, are
+given in the following table.
 
 ===================================== ================== ================
 run                                   transfer to        referred (ns)
@@ -734,7 +748,7 @@ specification, section 4).
 Each MAC loads ``mac_sample`` at the end of phase 3 of frame F+1 for the
 sample of frame F and holds it for one frame. Its registers are behind a clock
 gate whose enable is ``dfe_reset`` or a sample of the beam in the current or
-the previous frame.
+the previous frame, and whose test enable is ``scan_en``.
 
 8.3 Tracker, loop control and egress
 ------------------------------------
