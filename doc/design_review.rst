@@ -226,8 +226,8 @@ U6   low      Three sentences disagreed: where the         Corrected in 4.5, 4.6
 V1   medium   A back-to-back burst leaves a sample in the  Stated: ready counts the port register as    ingress ready logic read;     stated
               port register with the FIFO full; the text   an entry (4.1), as the design already does.  bench runs
               counted the FIFO alone.
-V2   medium   A marked sample taken from the port register The bypassed sample comes with the merged    none directed yet (see below) stated
-              had no stated source for a selection of the  selections its entry will receive (4.1).
+V2   medium   A marked sample taken from the port register The bypassed sample comes with the merged    bench runs swap (a transfer   pass
+              had no stated source for a selection of the  selections its entry will receive (4.1).     on the edge of each mark)
               same edge.
 V3   medium   A clock gate held by its functional enable   Stated: every gate's test enable is scan_en  make scan-shift on the final  stated
               would stop the chains in shift.              (2.3, 8.2), as the design already does.      netlist
@@ -256,6 +256,7 @@ across the symbol end, which the halved product lacks; with an exact
 magnitude on the same data the zero lies at about +0.01. In the closed loop the
 effect is below the noise, because 2 of 112 symbols have the long prefix.
 
-The bench checks every beam's selection against the model, but no run is
-known to place a section-control transfer on the edge of a marked sample
-that finds the FIFO empty, so V2 has no directed cover yet.
+The swap runs send a section-control transfer on the edge of each marked
+sample, a different beam at each mark, and fail if it goes out on another
+edge. A fault that drops the transfer from a sample taken from the port
+register passed the bench before and fails both swap runs now.

@@ -19,6 +19,7 @@ RTL                                all         control     survivors
 first complete RTL                 25 of 30    14 of 20    before the checks of section 2
 commit bd1a8c4 (release 1.0)       28 of 30    16 of 20    15, 26, 101, 102, 103, 108
 commit bdd36d0 (release 1.1)       29 of 30    16 of 20    26, 101, 102, 103, 108
+commit d6ab2f3 (ingress bypass)    29 of 30    16 of 20    26, 101, 102, 103, 108
 =================================  ==========  ==========  ===============================
 
 The run on the RTL of commit bdd36d0 reads::
@@ -37,6 +38,23 @@ with 99.17% of lines (1,191 of 1,201) and 98.82% of branches (418 of 423).
 Not reached are a request lost while the handshake is busy, the saturation
 of the derotator output, the negative saturation of the Farrow output and
 the late-start load of a beam's timing integral.
+
+The run on the RTL of commit d6ab2f3, with the bench of section 4, reads::
+
+   PASS  bench        17 of 17 items passed, 34 s
+   PASS  mutants      2 of 2 items passed, 299 s
+
+Its one hang is mutant 7 (the divider's ``io_d`` stuck at 1). The coverage
+run on the same RTL reads::
+
+   PASS  coverage     3 of 3 items passed, 34 s
+
+with 99.18% of lines (1,216 of 1,226) and 98.60% of branches (422 of 428).
+The bench of commit d6ab2f3 gives the same figures. Besides the four points
+above, no run now sets MU_SAT (the ``mu_saturated`` load of an update that
+saturates a timing step). The point is reached with the RTL and cases of
+commit b225d92 and missed from commit 4e76fcc on, which clamps the timing
+error to the range -1024 to 1024.
 
 2. Checks added at release 1.0
 ------------------------------
@@ -68,7 +86,35 @@ no test was added. Mutant 15 left the draw, because the register that it
 changed (the magnitude at offset -1) was removed when the timing
 discriminator moved to offsets 0 and +1.
 
-4. Survivors
+4. Ingress bypass (commit d6ab2f3)
+----------------------------------
+
+With commit d6ab2f3 a sample that finds the FIFO empty is taken from the
+port register, together with the pending selections merged with a
+section-control transfer of its own edge (specification 4.1). The bench
+already modelled a transfer on the edge of a mark, but only the resets run
+produced one, right after each reset, and none of those reached the port
+register path. Two faults were applied by hand to a copy of the RTL of
+commit d6ab2f3 and run through all 12 runs without ``ULBF_UNIT_CHECKS``,
+with the results in the following table.
+
+=========================================== ====================== ========================
+fault                                       bench of d6ab2f3       bench with the change
+=========================================== ====================== ========================
+FIFO entry written with the pending         fails resets seeds 1   fails resets and swap,
+selections alone                            and 2                  seeds 1 and 2
+sample from the port register without the   passes all 12          fails swap seeds 1 and 2
+transfer of its edge
+=========================================== ====================== ========================
+
+The swap run now sends the selection of one beam, a different one at each
+mark, on the edge that accepts the mark, and fails if that transfer goes
+out on any other edge. Its 160 marks land in every FIFO entry and on an
+empty FIFO, so both sources of the selections are compared with the
+reference. The sign-off draw holds neither fault. The run brought no new
+survivor.
+
+5. Survivors
 ------------
 
 The survivors of the release 1.1 run are given in the following table, with
@@ -90,6 +136,8 @@ no.  mutant                                      why no port can show it
      cycle                                       position, used only with the beam's valid flag.
 ==== =========================================== =================================================
 
+The run on commit d6ab2f3 leaves the same five, with the same reasons.
+
 108 changes nothing that the specification states. It loads beam 0's
 pending offset in every cycle and not only with beam 0's sum. The offset
 comes from the symbol position, which every beam shares, so the bank still
@@ -97,7 +145,7 @@ carries beam 0's own offset whenever its sum is new. Only ``corr_offset``
 of a frame without a new beam-0 sum differs, and the specification (8.3)
 gives ``corr_offset`` a meaning only together with ``corr_valid``.
 
-5. Unit-boundary assertions
+6. Unit-boundary assertions
 ---------------------------
 
 26, 101, 102 and 103, and 93 of an earlier draw, break a behaviour that the
@@ -109,12 +157,27 @@ never defines it, so its mutant count does not include these checks.
 The assertions run in ``make bench-units``, part of ``make ci``, which builds
 the bench on the RTL with the command that sign-off logs for its bench build,
 with ``-DULBF_UNIT_CHECKS`` added, and runs all 12 runs. On the RTL of commit
-bdd36d0 all 12 pass.
+bdd36d0 all 12 pass, and so they do on the RTL of commit d6ab2f3 with the
+bench of section 4.
 
 Each survivor was applied by hand to a copy of the RTL of commit bd1a8c4 and
 run through all 12 runs, with and without the define. Without it every run
-passed. With it the assertion failed in the runs given in the following
-table.
+passed.
+
+``head_select_quiet`` stands for no mutant. The head capture of commit
+d6ab2f3 chooses its source at the end of frame phase 7 and captures at the
+end of phase 8, which is exact only while no clk_io rising edge falls on the
+first of the two. The assertion takes the frame phase at the falling edge
+of clk_dfe, so that it does not race the clk_io edge that shares the next
+rising edge. Its bad input, the frame counter's reset value moved from 0 to
+1 in a copy of the RTL of commit d6ab2f3, puts the end of phase 7 on every
+clk_io edge. Without the define 10 of the 12 runs fail on beat data and
+register reads (registers and backpressure seed 2 pass). The first failure
+of the workload run reads::
+
+   ERROR at 63.899 ns: clk_io edge on the clk_dfe edge that ends frame phase 7
+
+The assertions failed in the runs given in the following table.
 
 ==== ============================ ========================================= ==========================
 no.  assertion                    stated behaviour                          runs failed (of 12)
@@ -139,12 +202,16 @@ no.  assertion                    stated behaviour                          runs
                                   on which ``out_toggle`` inverts and hold  ``long_prefix``,
                                   until it inverts again (specification     backpressure seed 2,
                                   8.1).                                     framing seed 1
+none ``head_select_quiet``        No clk_io rising edge falls on the        12
+                                  clk_dfe edge that ends frame phase 7
+                                  once the datapath has left reset
+                                  (specification 3.1 and 4.1).
 ==== ============================ ========================================= ==========================
 
 The lines of 26, 101, 102 and 103 are the same in release 1.1. The
 hand-made runs were not repeated on it.
 
-6. Assertions in sign-off's mutant runs
+7. Assertions in sign-off's mutant runs
 ---------------------------------------
 
 Sign-off builds its mutants from the RTL as Yosys reads it, with
@@ -188,9 +255,11 @@ of the draw. A check of ``mac_sample`` at the top level does not catch 26: with
 it applied by hand, all 12 runs pass, because only the MAC's clock gate
 shows the fault.
 
-7. Not run
+8. Not run
 ----------
 
-The gate-level simulation and the hand-made mutant runs of section 5 were
-not run on release 1.1. The pass-through form of section 6 was not taken
-through synthesis.
+The gate-level simulation and the hand-made mutant runs of section 6 were
+not run on release 1.1 or on commit d6ab2f3. The pass-through form of
+section 7 was not taken through synthesis. ``head_select_quiet`` checks the
+RTL only, where the divided clocks rise in the same time step as clk_dfe.
+No test that sets MU_SAT was added.

@@ -644,8 +644,10 @@ module ulbf_tb;
   bit          ant_fired          = 1'b0;
   bit          ant_ready_low_seen = 1'b0;
   logic [5:0]  sc_queue  [$];
+  logic [5:0]  sc_at_mark [$];
   int          sc_done            = 0;
   bit          sc_fired           = 1'b0;
+  bit          sc_with_mark       = 1'b0;
 
   bit          last_beam_valid    = 1'b0;
   bit          last_beam_ready    = 1'b0;
@@ -754,6 +756,11 @@ module ulbf_tb;
     last_beam_payload = {beam_tuser, beam_tlast, beam_tdata};
     rst_seen          = !rst_n;
 
+    // Selection held for its mark
+    if (sc_fired && sc_with_mark && !(ant_fired && ant_tuser[0])) begin
+      fail("selection held for a mark went out without it");
+    end
+
     // Transfers, section control first as it applies to a mark on the same edge
     if (sc_fired) begin
       on_section(sc_beam, sc_set);
@@ -831,11 +838,21 @@ module ulbf_tb;
     // Section control
     if (sc_fired) begin
       sc_valid = 1'b0;
-      if (sc_queue.size() > 0) void'(sc_queue.pop_front());
-      sc_done++;
+      if (sc_with_mark) begin
+        sc_with_mark = 1'b0;
+      end else begin
+        if (sc_queue.size() > 0) void'(sc_queue.pop_front());
+        sc_done++;
+      end
       sc_fired = 1'b0;
     end
-    if (!sc_valid && sc_queue.size() > 0) begin
+    if (!sc_valid && sc_at_mark.size() > 0 && ant_tvalid && ant_tuser[0] && ant_tready) begin
+      sc_valid     = 1'b1;
+      sc_with_mark = 1'b1;
+      sc_beam      = sc_at_mark[0][5:4];
+      sc_set       = sc_at_mark[0][3:0];
+      void'(sc_at_mark.pop_front());
+    end else if (!sc_valid && sc_queue.size() > 0) begin
       sc_valid = 1'b1;
       sc_beam  = sc_queue[0][5:4];
       sc_set   = sc_queue[0][3:0];
@@ -1228,6 +1245,11 @@ module ulbf_tb;
       @(negedge clk_dfe);
     end
   endtask
+
+  // Goes out on the edge of the next marked sample
+  function automatic void section_at_mark(int beam, logic [3:0] selection);
+    sc_at_mark.push_back({2'(beam), selection});
+  endfunction
 
   function automatic logic [159:0] random_antennas(int amplitude);
     logic [159:0] tdata;
@@ -2032,11 +2054,17 @@ module ulbf_tb;
         send_symbol(lengths[s], 1'b0, 400);
       end
 
-      // Selections for symbol s once the mark of symbol s-1 has gone
+      // Selections for symbol s once the mark of symbol s-1 has gone. One
+      // beam's goes out on the edge of the mark itself, so that it reaches
+      // both the FIFO entry and a mark taken while the FIFO is empty.
       for (int s = 1; s <= swaps; s++) begin
         while (mark_times.size() < first_mark + s) @(negedge clk_dfe);
         for (int b = 0; b < NB; b++) begin
-          section(b, {1'(s % 2), 3'(sets[s][b])});
+          if (b == (s + 1) % NB) begin
+            section_at_mark(b, {1'(s % 2), 3'(sets[s][b])});
+          end else begin
+            section(b, {1'(s % 2), 3'(sets[s][b])});
+          end
         end
         selected[s] = 1'b1;
       end
@@ -2220,8 +2248,9 @@ module ulbf_tb;
   // a build on the RTL.
 `ifdef ULBF_UNIT_CHECKS
 
-  localparam logic [3:0] DONE_PHASE = 4'(MAC_DONE_PHASE);
-  localparam logic [3:0] LAST_PHASE = 4'(FRAME_CYCLES - 1);
+  localparam logic [3:0] DONE_PHASE   = 4'(MAC_DONE_PHASE);
+  localparam logic [3:0] SELECT_PHASE = 4'(FRAME_CYCLES - 3);
+  localparam logic [3:0] LAST_PHASE   = 4'(FRAME_CYCLES - 1);
 
   // A domain is checked from its first functional reset on. Shift mode
   // leaves the divided clocks undefined until the next reset.
@@ -2302,6 +2331,25 @@ module ulbf_tb;
         mac_gate_closed: assert (!dut.g_beam[b].u_mac.gate_enable || computes[b] || computed_before[b])
           else fail($sformatf("beam %0d: MAC clock gate open in a frame that the beam does not compute", b));
       end
+    end
+  end
+
+  // No clk_io edge on the end of phase 7
+  //
+  // The phase is taken at the falling edge of clk_dfe, so it does not race
+  // the clk_io edge that shares the next rising edge.
+  logic [3:0] phase_ending   = '0;
+  bit         frame_counting = 1'b0;
+
+  always @(negedge dut.dfe_clock) begin
+    phase_ending   <= dut.seq_phase;
+    frame_counting <= dfe_checking && !dut.dfe_reset;
+  end
+
+  always @(posedge dut.io_clock) begin
+    if (frame_counting && !test_mode) begin
+      head_select_quiet: assert (phase_ending != SELECT_PHASE)
+        else fail("clk_io edge on the clk_dfe edge that ends frame phase 7");
     end
   end
 
