@@ -13,7 +13,8 @@
 # marks           samples before the first mark, early, missing and late marks
 # swap            set swaps between banks, loads of the inactive bank
 # reset           datapath reset mid-symbol, traffic again from a new mark
-# low_level       four beams with loops on, magnitudes below 2^16, gaps in windows
+# low_level       four beams with loops on, magnitudes below 2^16, gaps in windows,
+#                 beam 3 driven into MU_SAT
 #
 # Usage: python3 tests/cases/generate.py [case ...]
 
@@ -608,10 +609,20 @@ def case_reset():
     return case
 
 
+# Beam 3 starts 511 words below the top of the mu range with its source a
+# quarter sample beyond the end, so e_t is positive on average (up to about
+# 220). At KI_T = 2 an integral step is 32 e_t, and an e_t sum of 16 over the
+# case's two updates saturates the integral.
+SATURATED_BEAM    = 3
+SATURATED_DELAY   = 0.75
+SATURATED_MU_INIT = 0x7E00
+SATURATED_KI_T    = 2
+
+
 def case_low_level():
     rng = random.Random(9)
     case = Case("low_level")
-    delays = (-0.25, 0.2, -0.1, 0.3)
+    delays = (-0.25, 0.2, -0.1, SATURATED_DELAY)
     frequencies = (-2500.0, 1500.0, 3500.0, -1000.0)
 
     timeline = Timeline()
@@ -625,7 +636,11 @@ def case_low_level():
 
     for beam in range(4):
         case.load_weights(beam, 0, 0, steering_weights(DIRECTIONS[beam]))
-        case.configure(beam, loop_word(True), threshold=LOW_THRESHOLD)
+        if beam == SATURATED_BEAM:
+            case.configure(beam, loop_word(True, ki_t=SATURATED_KI_T), threshold=LOW_THRESHOLD,
+                           mu_init=SATURATED_MU_INIT)
+        else:
+            case.configure(beam, loop_word(True), threshold=LOW_THRESHOLD)
     case.write(CTRL, 0xF)
 
     def read_words(c):

@@ -370,6 +370,22 @@ class Loops(unittest.TestCase):
                 self.assertGreater(abs(pull), 0.1)
                 self.assertGreater(step * pull, 0)
 
+    # Beam 3 of the low-level case runs its integral into the top of the mu
+    # range, and the case's own reads of STATUS and MU carry the result
+    def test_low_level_sets_mu_sat(self):
+        events, model, _ = case_run("low_level")
+        reads = [e for e in events if e[0] == KIND_READ]
+        status = [e for e in reads if e[1] == 0x008]
+        mu = [e for e in reads if e[1] == 0x100 + 0x20 * 3 + 0x10]
+        self.assertTrue(status and mu)
+
+        _, _, data, mask, _ = status[-1]
+        self.assertEqual((mask >> 8) & 15, 15)
+        self.assertEqual((data >> 8) & 15, 1 << 3)
+        self.assertEqual((model.status >> 8) & 15, 1 << 3)
+        self.assertEqual(mu[-1][2], 0x7FFF)
+        self.assertEqual(mu[-1][3], 0xFFFFFFFF)
+
     def test_noise_gap_holds_words(self):
         _, model, _ = case_run("noise_gap")
         updated = sorted({w[1] for w in model.words})
