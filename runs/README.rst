@@ -11,31 +11,34 @@ cells, taps and macros.
 
 The following table lists the runs.
 
-===  ==================  ==========  ==========  ===========  ==========  ========  ========  ======  ===================
-run  netlist             box (um)    stage       WNS          TNS         hold WNS  overflow  DRC     area
-===  ==================  ==========  ==========  ===========  ==========  ========  ========  ======  ===================
-1    full RTL, 4 beams   233.01      placement   -9.0 ps      -15.3 ps    -14.8 ps  0         n/a     48.82%, check fails
-2    full RTL, 4 beams   225.504     placement   -7.2 ps      -18.9 ps    -7.0 ps   0         n/a     52.39%
-3    full RTL, 4 beams   225.504     placement   +16.6 ps     0           -12.6 ps  0         n/a     51.56%
-4    full RTL, 4 beams   225.504     placement   -18.9 ps     -39.0 ps    -6.4 ps   0         n/a     51.58%
-5    final RTL, 4 beams  225.504     placement   +117.6 ps    0           -2.7 ps   0         n/a     52.24%
-6    full RTL, 4 beams   225.504     clock tree  -65.3 ps     -107.7 ps   +8.4 ps   n/a       n/a     52.83%
-6    full RTL, 4 beams   225.504     global rt.  -87.2 ps     n/a         n/a       0         n/a     stopped
-7    final RTL, 4 beams  225.504     clock tree  +3.7 ps      0           +6.4 ps   n/a       n/a     53.62%
-7    final RTL, 4 beams  225.504     global rt.  +24.2 ps     0           +9.8 ps   0         n/a     53.73%
-8    final RTL, 4 beams  225.504     global rt.  +36.2 ps     0           +10.0 ps  0         n/a     53.72%
-8    final RTL, 4 beams  225.504     detail rt.  n/a          n/a         n/a       n/a       n/a     stopped, DRT-0255
-9    final RTL, 4 beams  225.504     detail rt.  n/a          n/a         n/a       n/a       1132    stopped
-10   final RTL, 4 beams  225.504     sign-off    +51.4 ps     0           -206.8 ps n/a       2+368   53.72%
-11   final RTL, 4 beams  224.532     global rt.  +0.5 ps      0           +10.0 ps  0         n/a     n/a
-11   final RTL, 4 beams  224.532     sign-off    +19.5 ps     0           -4.9 ps   n/a       0+0     54.03%
-12   final RTL, 4 beams  224.532     global rt.  +7.5 ps      0           +10.0 ps  0         n/a     n/a
-12   final RTL, 4 beams  224.532     sign-off    +27.3 ps     0           -9.5 ps   n/a       0+0     54.07%
-13   final RTL, 4 beams  224.532     global rt.  +6.9 ps      0           +10.0 ps  0         n/a     55.42%, stopped
-14   final RTL, 4 beams  224.532     global rt.  +7.5 ps      0           +10.0 ps  0         n/a     54.06%
-14   final RTL, 4 beams  224.532     sign-off    +28.0 ps     0           +1.6 ps   n/a       0+0     54.06%
-15   final RTL, 4 beams  224.532     sign-off    +28.0 ps     0           +1.6 ps   n/a       0+0     54.06%
-===  ==================  ==========  ==========  ===========  ==========  ========  ========  ======  ===================
+===  ==================  ==========  ==========  ===========  ==========  =========  ========  ======  ===================
+run  netlist             box (um)    stage       WNS          TNS         hold WNS   overflow  DRC     area
+===  ==================  ==========  ==========  ===========  ==========  =========  ========  ======  ===================
+1    full RTL, 4 beams   233.01      placement   -9.0 ps      -15.3 ps    -14.8 ps   0         n/a     48.82%, check fails
+2    full RTL, 4 beams   225.504     placement   -7.2 ps      -18.9 ps    -7.0 ps    0         n/a     52.39%
+3    full RTL, 4 beams   225.504     placement   +16.6 ps     0           -12.6 ps   0         n/a     51.56%
+4    full RTL, 4 beams   225.504     placement   -18.9 ps     -39.0 ps    -6.4 ps    0         n/a     51.58%
+5    final RTL, 4 beams  225.504     placement   +117.6 ps    0           -2.7 ps    0         n/a     52.24%
+6    full RTL, 4 beams   225.504     clock tree  -65.3 ps     -107.7 ps   +8.4 ps    n/a       n/a     52.83%
+6    full RTL, 4 beams   225.504     global rt.  -87.2 ps     n/a         n/a        0         n/a     stopped
+7    final RTL, 4 beams  225.504     clock tree  +3.7 ps      0           +6.4 ps    n/a       n/a     53.62%
+7    final RTL, 4 beams  225.504     global rt.  +24.2 ps     0           +9.8 ps    0         n/a     53.73%
+8    final RTL, 4 beams  225.504     global rt.  +36.2 ps     0           +10.0 ps   0         n/a     53.72%
+8    final RTL, 4 beams  225.504     detail rt.  n/a          n/a         n/a        n/a       n/a     stopped, DRT-0255
+9    final RTL, 4 beams  225.504     detail rt.  n/a          n/a         n/a        n/a       1132    stopped
+10   final RTL, 4 beams  225.504     sign-off    +51.4 ps     0           -206.8 ps  n/a       2+368   53.72%
+11   final RTL, 4 beams  224.532     global rt.  +0.5 ps      0           +10.0 ps   0         n/a     n/a
+11   final RTL, 4 beams  224.532     sign-off    +19.5 ps     0           -4.9 ps    n/a       0+0     54.03%
+12   final RTL, 4 beams  224.532     global rt.  +7.5 ps      0           +10.0 ps   0         n/a     n/a
+12   final RTL, 4 beams  224.532     sign-off    +27.3 ps     0           -9.5 ps    n/a       0+0     54.07%
+13   final RTL, 4 beams  224.532     global rt.  +6.9 ps      0           +10.0 ps   0         n/a     55.42%, stopped
+14   final RTL, 4 beams  224.532     global rt.  +7.5 ps      0           +10.0 ps   0         n/a     54.06%
+14   final RTL, 4 beams  224.532     sign-off    +28.0 ps     0           +1.6 ps    n/a       0+0     54.06%
+15   final RTL, 4 beams  224.532     sign-off    +28.0 ps     0           +1.6 ps    n/a       0+0     54.06%
+16   release 1.1 RTL     224.532     global rt.  +8.8 ps      0           +10.0 ps   0         n/a     n/a
+16   release 1.1 RTL     224.532     sign-off    +23.8 ps     0           -6.8 ps    n/a       0+0     54.28%
+17   release 1.1 RTL     224.532     placement   +97.1 ps     0           -6.9 ps    0         n/a     n/a
+===  ==================  ==========  ==========  ===========  ==========  =========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
 clk_dfe in run 1 and on clk_trk in runs 2 to 4.  Run 3 has newer RTL and the
@@ -158,3 +161,20 @@ signoff/pending empty and the flow inputs of run 14 (run15.rst).  Its
 final database is run 14's bit for bit, so its row repeats run 14's;
 this time the target's own ``signoff run`` ends SIGNOFF PASS and the
 target exits with status 0.
+
+Run 16 is ``make signoff`` from a clean checkout of bdd36d0, the first
+RTL of the timing-loop change for release 1.1, on the floorplan,
+constraints and flow of release 1.0 (run16.rst). It routed without
+overflow or router violation, but the routed check found 11 slew misses
+and stopped (FLW-0976), and sign-off read hold misses of up to 6.8 ps at
+three port endpoints, a clock-pin slew of 79.5 ps on one tracker leaf and
+clk_trk's data-register skew at 87.7 ps. Its sign-off row gives
+functional setup at SS and the worst hold over both modes (functional, FF).
+
+Run 17 places the RTL of d6ab2f3 (the clamp at +-1024 and the ingress
+without its commit cycle) at 4 threads, with ``make place`` and
+``make place-report`` in a worktree. Setup at SS with ideal clocks is met
+on every clock (clk_trk +97.1 ps, clk_dfe +105.1 ps, clk_io +174.5 ps).
+At 4 threads the placement differs from an 8-thread one, so its figures
+are not comparable bit for bit with run 16's.
+

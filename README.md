@@ -17,20 +17,24 @@ in the north-east is kept free for the framer, the twelve tracking macros
 sit along the north edge and the north part of the west edge, and the
 eight weight macros face their MACs in the west-centre.
 
-**Status: signed off (SIGNOFF PASS) by one clean `make signoff`.**
-Run 15 is `make signoff` as a single target from a clean checkout
-(build/ empty) of commit `47adee3`, with signoff/pending empty. It takes
-the frozen RTL to GDS on the outline of the specification's limit
-(50,439 um2) with no global-route overflow, no router or DRC marker and
-nothing to repair at the routed check; its own `signoff run` in full ends
-SIGNOFF PASS (29 passed), every own script passes, and the target exits
-with status 0 ([runs/run15.rst](runs/run15.rst)). Its final database is
-that of run 14 bit for bit. Release 1.0 (commit c4abe83) was signed off
-earlier by `signoff run --release` on run 14's database
-([runs/release_1_0.rst](runs/release_1_0.rst)). The RTL is frozen
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+**Status.** Release 1.0 (commit `c4abe83`) is signed off (SIGNOFF PASS),
+and run 15, one clean `make signoff` of `47adee3` with the same flow
+inputs, ends SIGNOFF PASS by itself with every own script passing
+([runs/run15.rst](runs/run15.rst), [runs/release_1_0.rst](runs/release_1_0.rst)).
+Release 1.1, which fixes the timing loop's asymmetry (review S8), is in
+progress and **not signed off or released**. Its RTL is on main (timing
+loop, the timing-error clamp and the ingress without its commit cycle);
+the RTL freeze is lifted for it ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+Run 16 took the first RTL of the change (`bdd36d0`) through the unchanged
+flow: it routes with no overflow and no router or DRC marker, but ends
+SIGNOFF FAIL on hold misses of up to 6.8 ps at port endpoints, 11 slew
+misses, one tracker clock leaf at 79.5 ps of slew and clk_trk's skew at
+87.7 ps ([runs/run16.rst](runs/run16.rst)). No routed run of the latest
+RTL has been made yet.
 
 ## Targets and results
+
+### Release 1.0
 
 The routed figures come from run 15 of [runs/README.rst](runs/README.rst):
 the RTL of commit `bd1a8c4`, synthesized, placed, clock-tree, global- and
@@ -75,12 +79,55 @@ estimates, and so are the power and the drop, which take the macros'
 power from those models on the workload (91.2 mW, over twice the
 specification's assumption of 42 mW).
 
+Release 1.0's DRC figure is signoff's judgement of its own draw of the
+die's 10 um windows (106 of 529 on each run), not of the whole die.
+
+### Release 1.1 work
+
+Two sources stand here. *run 16* is `make signoff` from a clean checkout
+of `bdd36d0`, the first RTL of the change, with its own `signoff run` in
+full and the own scripts ([runs/run16.rst](runs/run16.rst)). *HEAD* is
+the latest RTL on main, which run 16 does not contain (the clamp of the
+timing error and the ingress without its commit cycle): signoff's bench,
+coverage and mutant checks, the model tests and `make latency-sweep` on
+it. Run 17 placed that RTL only.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, func, SS / TT / FF | >= 0 | +23.8 / +161.1 / +211.5 ps | run 16 |
+| hold, func, SS / TT / FF | >= 0 | +0.5 / **-1.8 / -6.8 ps** (one scan-input endpoint) | run 16 |
+| hold, shift, SS / TT / FF | >= 0 | **-2.2** / +1.1 / **-2.5 ps** (port endpoints) | run 16 |
+| setup at placement, SS, ideal clocks | within 5% of each period | met on every clock (worst +97.1 ps, clk_trk) | run 17 |
+| crossing table | no negative slack | none negative | run 16 (make crossings) |
+| mean insertion delay | 350 / 420 ps within 5% | 362.6 / 408.9 / 400.7 ps | run 16 |
+| skew within a domain | <= 80 ps | 34.8 / **87.7** / 39.1 ps | run 16 |
+| skew at crossing pairs | <= 80 ps | worst -78.4 ps over 21,400 pairs | run 16 |
+| clock slew | <= 60 ps | **79.5 ps** (one tracker leaf, 18 pins) | run 16 |
+| slew, capacitance, fanout | within the limits | **11 pins over** (327.1 ps against 320 ps) | run 16 |
+| static IR drop per rail | <= 3% | 1.72% VDD, 1.31% VSS | run 16 |
+| utilization of the L core, routed | 53 to 55% | 54.28% | run 16 |
+| SLVT share | <= 32% | 27.20% | run 16 |
+| routing and DRC | 0 markers | 0 router, 0 DRC in 106 of 529 windows | run 16 |
+| sustained throughput | >= 8.0 | 8.000 | HEAD |
+| antenna sample to beam sample, referred | <= 81.4 ns | 72.4 ns on the workload, 78.96 ns worst of ten alignments | HEAD |
+| symbol end to new tracking words | <= 64 samples | 58.0 samples | HEAD |
+| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 (bench of `b225d92`) | run 16 |
+| line and branch coverage | >= 90% | 99.18% / 98.83% | HEAD |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `d6ab2f3` |
+| timing loop, model closed loop | residual within the noise tolerance | +0.038 / -0.049 / +0.027 sample against 0.106 | HEAD (model tests) |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (21 passed) | run 16 |
+
+Bold figures miss their limit. Run 16's bench, coverage, mutant and
+gate-level failures came from its bench, whose own Farrow reference was
+still release 1.0's; with the corrected bench every run passes on run 16's
+synthesized and final netlists (24 of 24, run16.rst, section 4).
+
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.0:
 
 - Full RTL at four beams, one module per file, with the bit-exact reference
-  model in `model/` and its own tests; RTL frozen at `bd1a8c4`.
+  model in `model/` and its own tests; release 1.0's RTL frozen at `bd1a8c4`.
 - Self-checking testbench from the specification: all 12 runs pass on the
   RTL and on both netlists, and match the model beat for beat.
 - Constraints for both modes, floorplan, grid, placement, eight scan
@@ -106,29 +153,39 @@ Closed:
   (run 15, with the pending list empty; run 14 had ended FAIL only on two
   stale pending rows).
 
+Closed for release 1.1 on main (not yet through a routed run):
+
+- Timing loop (review S8, R7, S2): interpolation at n - 0.5 + mu, the
+  discriminator at offsets 0 and +1 and the halved long-prefix product;
+  the model's closed-loop test passes and the expected failure is gone.
+- Antenna-to-beam latency in every transfer alignment (review L1): 78.96 ns
+  referred at worst, where release 1.0 read up to 84.7 ns before the
+  half-sample reference; `make latency-sweep` checks all ten.
+- Two independent reviews of the change (rows U1 to U6 and V1 to V9 of
+  the review table), each finding fixed or stated.
+
 Open (each is also in [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst) or [runs/](runs/README.rst);
 signoff/pending is empty):
 
-- Thin margins: hold at FF +1.7 ps (func) and +1.6 ps (shift), both on
-  scan-input paths; crossing register pairs at -79.2 ps against 80 ps.
-- The routed repair path of flow/eco.tcl lost most detailed wires in run
-  12, so `make eco` only checks the routed database; where it finds a
-  miss, `make signoff` goes on from the router's database and fails. A
-  routed repair is not available.
+- Release 1.1 is not signed off: no `make signoff` of the latest RTL has
+  been run. Run 16 (earlier RTL) missed hold by up to 6.8 ps, slew on 11
+  pins, clock slew (79.5 ps) and clk_trk skew (87.7 ps).
+- One tracker clock leaf read 79.5 ps of slew after routing in run 16,
+  where the tree stage estimated it under 55 ps; the cause after the tree
+  was not read (runs/run16.rst, section 4).
+- `make eco` only checks the routed database: where it finds a miss, as
+  in run 16, `make signoff` goes on from the router's database and fails.
+  A routed repair is not available.
 - The Liberty views have no arcs for the ports on clk_io (`ant_`, `sc_`,
-  `beam_`), because the model writer relates arcs only to clocks on
-  ports, and some arcs are up to 24 ps optimistic (`make port-arcs`
-  fails, 10 of 16, a listed miss); the clk_io ports' budgets are in
-  [doc/integration.rst](doc/integration.rst).
-- Size: about twice the first estimate; the corrected planned size is
-  about 105,000 synthesized cells and 107,000 placed instances at four beams.
-- Mutants: seven survivors of signoff's draw, five of them now caught by
-  RTL-only bench assertions (`make bench-units`), each explained in
-  [runs/mutants.rst](runs/mutants.rst).
-- Timing loop: a positive mu is under-corrected (review S8); the model's
-  convergence test is kept as an expected failure. Review rows R7, S2 and
-  S3 stay open as listed there.
+  `beam_`), and some arcs are up to 24 ps optimistic (`make port-arcs`
+  fails, a listed miss of release 1.0, not run on run 16).
+- Unit assertions of mutant survivors 101 to 103 reach signoff's mutant
+  runs only through checker modules on functional nets, which were not
+  adopted ([runs/mutants.rst](runs/mutants.rst), section 6).
+- Review U5: no run starts a beam at one end of mu's range.
+- Size: about twice the first estimate (106,289 synthesized cells in
+  run 16).
 - The fakeram macros have typical-only Liberty: paths through them, macro
   power and the drop are estimates.
 
