@@ -160,7 +160,8 @@ early: place
 
 ci: ci-function ci-flow
 
-ci-function: model-test cases-check fourstate fourstate-fault mutants bench-units coverage
+ci-function: model-test cases-check fourstate fourstate-fault mutants bench-units coverage \
+             latency-sweep latency-sweep-fault
 
 ci-flow: place check-floorplan check-floorplan-cases early
 
@@ -295,7 +296,7 @@ check-routed:
 OWN_CHECKS = model-test cases-check fourstate fourstate-fault check-routed \
              scan-shift scan-shift-fault clock-check slvt-share utilization clocks-fault \
              crossings crossings-fault views-check views-check-fault \
-             fourstate-netlist fourstate-netlist-fault
+             fourstate-netlist fourstate-netlist-fault latency-sweep latency-sweep-fault
 
 # From a clean checkout: the flow to GDS, the views, sign-off in full and
 # the own checks.  The routed check (eco) stops where a repair would be
