@@ -131,6 +131,11 @@ so every run passes on the synthesized and the final netlist.
 - Run 16's RTL is not the latest: 4e76fcc clamps the timing error and
   d6ab2f3 takes the commit cycle out of the ingress. Run 17 places that
   RTL; no routed run of it has been made.
-- `make port-arcs` was not run on run 16.
+- `make port-arcs` did not run inside run 16's target. Afterwards the
+  changed views script (clk_io port arcs on the clk_dfe edge, every port
+  arc at the database's figure, an early model) made the views of run
+  16's database, and `make port-arcs` passed on them: 80 arcs at SS and
+  FF, none over 0.3 ps apart. `make port-arcs-fault` rejected a setup arc
+  20 ps late, a removed clock-to-output arc and an unfinished session.
 - The shift-mode setup slack fell from +4,157.7 ps to +801.6 ps; the
   path was not read.

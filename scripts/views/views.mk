@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk : hand-off LEF pins against the interface
+# views.mk : checks of the hand-off LEF and timing models
 # ============================================================================
 
 VIEWS_DIR       := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
@@ -37,13 +37,26 @@ views-check-fault:
 	done < $(VIEWS_FAULTS)/cases.tsv ; exit $$status
 
 # Timing model against the database on a few port arcs, one openroad
-# session a corner as the views themselves
-.PHONY: port-arcs
+# session a corner as the views themselves.  Old figures are removed
+# first, so that a session that fails leaves none behind.
+ARCS_VIEWS    = $(VIEWS)
+ARCS_FAULTS  := $(CURDIR)/build/port-arcs-fault
+ARCS_FIGURES  = $(LOGS)/port_arcs_slow.log $(LOGS)/port_arcs_fast.log
+ARCS_SDC      = --clocks $(CURDIR)/constraints/ulbf_clocks.tcl \
+                --environment $(CURDIR)/constraints/ulbf_environment.tcl
+
+.PHONY: port-arcs port-arcs-fault
 port-arcs:
+	@rm -f $(ARCS_FIGURES)
 	@for corner in slow fast ; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(VIEWS_DIR)/port_arcs.tcl CORNERS=$$corner \
-	    ULBF_VIEWS=$(CURDIR)/build/views RUN_LOG_NAME_STEM=port_arcs_$$corner > /dev/null || exit 1 ; \
+	    ULBF_VIEWS=$(ARCS_VIEWS) RUN_LOG_NAME_STEM=port_arcs_$$corner > /dev/null || exit 1 ; \
 	done
-	python3 $(VIEWS_DIR)/port_arcs.py --views $(CURDIR)/build/views \
-	  --figures $(LOGS)/port_arcs_slow.log $(LOGS)/port_arcs_fast.log \
-	  --clocks $(CURDIR)/constraints/ulbf_clocks.tcl
+	python3 $(VIEWS_DIR)/port_arcs.py --views $(ARCS_VIEWS) --figures $(ARCS_FIGURES) $(ARCS_SDC)
+
+# Bad copies of the models and figures from the last port-arcs run: a
+# setup arc 20 ps late, a clock-to-output arc removed, and a session that
+# did not finish.  A case that the check does not reject fails this target.
+port-arcs-fault:
+	python3 $(VIEWS_DIR)/arc_faults.py --views $(ARCS_VIEWS) --figures $(ARCS_FIGURES) \
+	  $(ARCS_SDC) --out $(ARCS_FAULTS)

@@ -177,9 +177,15 @@ signoff/pending is empty):
 - `make eco` only checks the routed database: where it finds a miss, as
   in run 16, `make signoff` goes on from the router's database and fails.
   A routed repair is not available.
-- The Liberty views have no arcs for the ports on clk_io (`ant_`, `sc_`,
-  `beam_`), and some arcs are up to 24 ps optimistic (`make port-arcs`
-  fails, a listed miss of release 1.0, not run on run 16).
+- Hand-off timing models: `make views` now gives the ports on clk_io
+  (`ant_`, `sc_`, `beam_`) arcs related to the clk_dfe edge on which
+  clk_io rises (the edge after the cycle in which div_phase is 1), puts
+  every port arc at the database's own figure from the same session and
+  adds an early model for hold. On run 16's database, outside its
+  `make signoff`, `make port-arcs` passed (80 arcs at SS and FF, none
+  over 0.3 ps apart; release 1.0 read 10 of 16 missing or over 10 ps) and
+  `make port-arcs-fault` rejected each of its three bad inputs. The views
+  of a release 1.1 run have not been made by `make signoff` yet.
 - Unit assertions of mutant survivors 101 to 103 reach signoff's mutant
   runs only through checker modules on functional nets, which were not
   adopted ([runs/mutants.rst](runs/mutants.rst), section 6).
