@@ -238,14 +238,14 @@ define shift_session_sdc
 	grep -q '^source $(CURDIR)/flow/shift_session.tcl$$' $(1)
 endef
 
-# Checks on the routed database (flow/eco.tcl), one session a mode: func
+# Repair on the routed database (flow/eco.tcl), one session a mode: func
 # with the flow's constraints, then shift with the shift-mode constraints
-# (one session a corner, as at global route), then func again.  Each
-# session passes its database on unchanged where it finds nothing to
-# repair and stops otherwise, because the routed repair path lost the
-# detailed wires in run 12.
+# (one session a corner, as at global route), then func again.  A session
+# that finds nothing under its margins passes its database on unchanged.
 # It reads 5_3_fillcell.odb, the detailed router's result, and writes
-# 5_4_eco.odb, which becomes 5_route.odb for the final stage.
+# 5_4_eco.odb, which becomes 5_route.odb for the final stage.  A session
+# that leaves a miss or a router violation fails, and 5_4_eco.odb is then
+# not written.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 
 $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl constraints/shift.sdc \
@@ -261,12 +261,12 @@ $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl cons
 	  ULBF_ECO_IN=5_4_eco_shift_fast.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_shift_slow > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
-	  ULBF_ECO_IN=5_4_eco_shift.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco.odb \
-	  RUN_LOG_NAME_STEM=5_4_eco_check > /dev/null
+	  ULBF_ECO_IN=5_4_eco_shift.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco_final.odb \
+	  RUN_LOG_NAME_STEM=5_4_eco_final > /dev/null
+	cp $(RESULTS)/5_4_eco_final.odb $(ECO_ODB)
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
-	grep -h -A3 -e "^eco " -e "FLW-097" $(LOGS)/5_4_eco_func.log $(LOGS)/5_4_eco_shift_fast.log \
-	  $(LOGS)/5_4_eco_shift_slow.log \
-	  $(LOGS)/5_4_eco_check.log
+	grep -h -A3 -e "^eco " -e "FLW-09" $(LOGS)/5_4_eco_func.log $(LOGS)/5_4_eco_shift_fast.log \
+	  $(LOGS)/5_4_eco_shift_slow.log $(LOGS)/5_4_eco_final.log
 
 eco: $(ECO_ODB)
 
@@ -296,22 +296,23 @@ check-routed:
 OWN_CHECKS = model-test cases-check fourstate fourstate-fault check-routed \
              scan-shift scan-shift-fault clock-check slvt-share utilization clocks-fault \
              crossings crossings-fault views-check views-check-fault \
-             fourstate-netlist fourstate-netlist-fault latency-sweep latency-sweep-fault
+             fourstate-netlist fourstate-netlist-fault latency-sweep latency-sweep-fault \
+             port-arcs port-arcs-fault
 
 # From a clean checkout: the flow to GDS, the views, sign-off in full and
-# the own checks.  The routed check (eco) stops where a repair would be
-# needed; the flow then goes on from the detailed router's database, which
-# 5_route.odb already holds, so that sign-off reads the misses itself, and
-# the target fails.  Since the stage makes no routed repair, 5_route.odb is
-# the router's database either way, which cmp confirms.  Sign-off and the own checks run even after an earlier
-# one has failed, and the target fails if any did.
+# the own checks.  The routed ECO stage replaces 5_route.odb with its
+# repaired database.  If it fails (a miss or a router violation left, or a
+# crash), the flow goes on from the detailed router's database, so that
+# sign-off reads the misses itself, and the target fails.  Sign-off and the
+# own checks run even after an earlier one has failed, and the target fails
+# if any did.
 signoff:
 	$(ORFS) grt
 	$(MAKE) --no-print-directory grt-repair
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@rm -f $(BUILD)/eco.failed
-	$(MAKE) --no-print-directory eco || touch $(BUILD)/eco.failed
-	cmp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory eco || { touch $(BUILD)/eco.failed ; \
+	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb ; }
 	$(ORFS) do-finish do-gds
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory power-sources
@@ -319,7 +320,7 @@ signoff:
 	@status=0 ; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full || status=1 ; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1 ; \
-	if [ -f $(BUILD)/eco.failed ] ; then echo "eco: the routed check found misses (FLW-0976)" ; status=1 ; fi ; \
+	if [ -f $(BUILD)/eco.failed ] ; then echo "eco: the routed repair failed; sign-off read the router's database" ; status=1 ; fi ; \
 	exit $$status
 
 # Hand-off views: GDS, abstract LEF, netlist, per-corner Liberty and SPEF,

@@ -36,6 +36,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Environment and functional budgets
 # ----------------------------------------------------------------------------
 
+# Every input's minimum delay is ULBF_PORT_HOLD_MARGIN ps below sign-off's
+# (constraints/ulbf_environment.tcl: port_min_delay)
+set ::ulbf_port_hold_margin $::env(ULBF_PORT_HOLD_MARGIN)
+
 source $constraints/ulbf_environment.tcl
 source $constraints/ulbf_budgets.tcl
 
@@ -48,4 +52,4 @@ source $constraints/ulbf_budgets.tcl
 set scan_arrival [at_mean_arrival scan_clk]
 set test_inputs  [get_ports {test_mode scan_en}]
 set_input_delay {*}$scan_arrival -max 5000.0 $test_inputs
-set_input_delay {*}$scan_arrival -min 0.0    $test_inputs
+set_input_delay {*}$scan_arrival -min [port_min_delay]    $test_inputs

@@ -39,4 +39,4 @@ source $constraints/ulbf_budgets.tcl
 # clk_dfe period like any other port.
 set test_inputs [get_ports {test_mode scan_en scan_clk}]
 set_input_delay {*}[dict get $arrival clk_dfe] -max 406.9 $test_inputs
-set_input_delay {*}[dict get $arrival clk_dfe] -min 0.0   $test_inputs
+set_input_delay {*}[dict get $arrival clk_dfe] -min [port_min_delay]   $test_inputs

@@ -53,7 +53,7 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set_input_delay {*}$scan_arrival -max 5000.0 $shift_inputs
-set_input_delay {*}$scan_arrival -min 0.0    $shift_inputs
+set_input_delay {*}$scan_arrival -min [port_min_delay]    $shift_inputs
 
 set_output_delay {*}$scan_arrival -max 5000.0 [all_outputs]
 set_output_delay {*}$scan_arrival -min 0.0    [all_outputs]

@@ -16,7 +16,7 @@ foreach clock {clk_dfe clk_trk clk_io pclk} {
 
 set ant_inputs [get_ports {ant_tvalid ant_tdata[*] ant_tuser[*]}]
 set_input_delay {*}[dict get $arrival clk_io] -max 1470.0 $ant_inputs
-set_input_delay {*}[dict get $arrival clk_io] -min 0.0    $ant_inputs
+set_input_delay {*}[dict get $arrival clk_io] -min [port_min_delay]    $ant_inputs
 
 set_output_delay {*}[dict get $arrival clk_io] -max 1627.6 [get_ports ant_tready]
 set_output_delay {*}[dict get $arrival clk_io] -min 0.0    [get_ports ant_tready]
@@ -27,7 +27,7 @@ set_output_delay {*}[dict get $arrival clk_io] -min 0.0    [get_ports ant_tready
 
 set sc_inputs [get_ports {sc_valid sc_beam[*] sc_set[*]}]
 set_input_delay {*}[dict get $arrival clk_io] -max 1630.0 $sc_inputs
-set_input_delay {*}[dict get $arrival clk_io] -min 0.0    $sc_inputs
+set_input_delay {*}[dict get $arrival clk_io] -min [port_min_delay]    $sc_inputs
 
 set_output_delay {*}[dict get $arrival clk_io] -max 1627.6 [get_ports sc_ready]
 set_output_delay {*}[dict get $arrival clk_io] -min 0.0    [get_ports sc_ready]
@@ -41,14 +41,14 @@ set_output_delay {*}[dict get $arrival clk_io] -max 1300.0 $beam_outputs
 set_output_delay {*}[dict get $arrival clk_io] -min 0.0    $beam_outputs
 
 set_input_delay {*}[dict get $arrival clk_io] -max 1627.6 [get_ports beam_tready]
-set_input_delay {*}[dict get $arrival clk_io] -min 0.0    [get_ports beam_tready]
+set_input_delay {*}[dict get $arrival clk_io] -min [port_min_delay]    [get_ports beam_tready]
 
 # ----------------------------------------------------------------------------
 # Divider alignment, clk_dfe
 # ----------------------------------------------------------------------------
 
 set_input_delay {*}[dict get $arrival clk_dfe] -max 330.0 [get_ports div_sync]
-set_input_delay {*}[dict get $arrival clk_dfe] -min 0.0   [get_ports div_sync]
+set_input_delay {*}[dict get $arrival clk_dfe] -min [port_min_delay]   [get_ports div_sync]
 
 set_output_delay {*}[dict get $arrival clk_dfe] -max 406.9 [get_ports div_phase]
 set_output_delay {*}[dict get $arrival clk_dfe] -min 0.0   [get_ports div_phase]
@@ -59,7 +59,7 @@ set_output_delay {*}[dict get $arrival clk_dfe] -min 0.0   [get_ports div_phase]
 
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}[dict get $arrival pclk] -max 5000.0 $apb_inputs
-set_input_delay {*}[dict get $arrival pclk] -min 0.0    $apb_inputs
+set_input_delay {*}[dict get $arrival pclk] -min [port_min_delay]    $apb_inputs
 
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}[dict get $arrival pclk] -max 5000.0 $apb_outputs
@@ -115,7 +115,7 @@ foreach port [get_ports scan_in[*]] {
   set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
   set clock [chain_clock $cells $register_clock]
   set_input_delay {*}[dict get $arrival $clock] -max [dict get $half_period $clock] $port
-  set_input_delay {*}[dict get $arrival $clock] -min 0.0 $port
+  set_input_delay {*}[dict get $arrival $clock] -min [port_min_delay] $port
 }
 
 foreach port [get_ports scan_out[*]] {

@@ -149,13 +149,30 @@ export ULBF_SDC = $(ULBF_ROOT)/constraints/flow.sdc
 
 export HOLD_SLACK_MARGIN = 10
 
+# Input ports' hold takes this many ps more in the flow's constraints than
+# at sign-off (constraints/flow.sdc, flow/shift_session.tcl).  Run 16's only
+# hold misses were port paths: scan_in[6] into u_ingress/staging_q[20] read
+# +10.0 ps at the global-route repair, +0.8 ps in the routed check and
+# -6.8 ps at sign-off (FF), and sc_beam[1] and scan_in[7] missed by 2.2 and
+# 2.5 ps in shift.  Register-to-register paths kept the 10 ps margin.
+export ULBF_PORT_HOLD_MARGIN = 15
+
+# repair_design aims this many percent under each slew limit.  Run 16's
+# routed database read 11 pins at up to 327.1 ps against 320 ps at FF, all
+# on high-fanout nets of u_apb_regs/u_config, which the global-route
+# repair had left just under the limit.
+export SLEW_MARGIN = 10
+
 # Repair on the routed database (make eco), in ps and as a fraction of
 # the limit for slew and capacitance.  On run 10 the ECO's extracted hold
 # read within 0.3 ps of sign-off's, so the hold margin is small; any cell
 # that the ECO adds costs a full detailed route here (runs/run11.rst).
 export ECO_HOLD_MARGIN  = 1
 export ECO_SETUP_MARGIN = 10
-export ECO_SLEW_MARGIN  = 5
+export ECO_SLEW_MARGIN  = 10
+# The routed ECO's detailed route stops after this many iterations (the
+# full route converges in about 20); violations left then fail the stage
+export ECO_ROUTE_END_ITERATION = 24
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -2,21 +2,12 @@
 # eco.tcl : timing repair in one mode, at global route or after routing
 # ============================================================================
 
-# Each session repairs one mode on one database:
-#   ULBF_ECO_MODE = func   the flow's constraints (both modes' clocks, test
-#                          inputs free): slew and capacitance, setup with
-#                          the slow corner's divided-clock latency, hold
-#                          with the fast corner's
-#   ULBF_ECO_MODE = shift  the shift-mode constraints (scan_clk on every
-#                          register through the four clock muxes): hold
-# On the global-routed database (make grt-repair) parasitics come from the
-# global route.  On the detail-routed one (make eco) they come from
-# extraction, and the nets whose pins changed are routed again.  Only new
-# and resized cells go through legalization.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design $::env(ULBF_ECO_IN) $::env(ULBF_ECO_SDC)
+
+# func reads the flow's constraints and repairs slew, capacitance, setup
+# and hold; shift reads the shift-mode constraints and repairs hold only
 set mode $::env(ULBF_ECO_MODE)
 if {$mode ni {func shift}} {
   utl::error FLW 970 "ULBF_ECO_MODE must be func or shift, not $mode"
@@ -39,22 +30,37 @@ if {!$routed && ![grt::have_routes]} {
   utl::error FLW 974 "$::env(ULBF_ECO_IN) has neither a global nor a detailed route"
 }
 
+set stem        [file rootname $::env(ULBF_ECO_OUT)]
+set input_odb   $::env(RESULTS_DIR)/$::env(ULBF_ECO_IN)
+set output_odb  $::env(RESULTS_DIR)/$::env(ULBF_ECO_OUT)
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Extraction reaches the timer only through a SPEF file, read for each
-# corner.  The resizer estimates the nets that it creates itself.
-proc read_parasitics {name} {
+# extract_parasitics rewrites the detailed wires that it reads (odb's
+# orderWires), and a database written after it has lost most of them
+# (run 12).  Extraction therefore runs in a session of its own on a
+# database that is already written, and this session only reads the SPEF.
+proc extract_spef {odb spef} {
+  set commands [join [list \
+    "read_db [hier_options] $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $spef"] "\n"]
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    /dev/stdin << $commands >@ stdout 2>@ stderr
+}
+
+# The resizer estimates the nets that it creates itself
+proc read_parasitics {odb name} {
   if {!$::routed} {
     estimate_parasitics -global_routing
     return
   }
   estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  extract_spef $odb $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -77,20 +83,9 @@ proc report_mode {mode label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-read_parasitics [file rootname $::env(ULBF_ECO_OUT)]_before
-report_mode $mode before
-
-# ----------------------------------------------------------------------------
-# Routed database: repair only what is missed
-# ----------------------------------------------------------------------------
-
-# On the routed database of run 12 a func session that changed no cell
-# still wrote a database with most of its detailed wires gone (4.6 million
-# wire entries before, 0.84 million after), which sign-off then read as
-# thousands of routing and DRC markers.  The routed repair path is
-# therefore not used: a session that finds no negative slack and no slew
-# or capacitance miss writes its input unchanged, and any other stops.
-if {$routed} {
+# Worst setup and hold slack in ps and the count of slew and capacitance
+# misses, each with the floor below which it counts as missed
+proc missed_figures {mode setup_floor hold_floor} {
   if {$mode eq "func"} {
     use_source_latency slow
     set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -98,19 +93,47 @@ if {$routed} {
     set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     unset_clock_latency -source [get_clocks {clk_trk clk_io}]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set missed [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+    set missed [expr {$setup < $setup_floor || $hold < $hold_floor || $electrical > 0}]
   } else {
     set setup n/a
     set electrical n/a
     set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    set missed [expr {$hold < 0}]
+    set missed [expr {$hold < $hold_floor}]
   }
-  if {$missed} {
-    utl::error FLW 976 "eco $mode: setup $setup ps, hold $hold ps, $electrical slew or capacitance misses need a routed repair, which this flow does not make (run 12)"
+  return [list $missed "setup $setup ps, hold $hold ps, $electrical slew or capacitance misses"]
+}
+
+proc wire_figures {block} {
+  set nets 0
+  set entries 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      incr nets
+      incr entries [$wire length]
+    }
   }
-  utl::info FLW 975 "eco $mode: setup $setup ps, hold $hold ps, $electrical slew or capacitance misses: nothing to repair, database unchanged"
-  file copy -force $::env(RESULTS_DIR)/$::env(ULBF_ECO_IN) $::env(RESULTS_DIR)/$::env(ULBF_ECO_OUT)
-  exit
+  return "$nets routed nets, $entries wire entries"
+}
+
+read_parasitics $input_odb ${stem}_before
+report_mode $mode before
+
+# ----------------------------------------------------------------------------
+# Routed database: repair only below the margins
+# ----------------------------------------------------------------------------
+
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
+if {$routed} {
+  lassign [missed_figures $mode $setup_margin $hold_margin] missed figures
+  if {!$missed} {
+    utl::info FLW 975 "eco $mode: $figures: nothing to repair, database unchanged"
+    file copy -force $input_odb $output_odb
+    exit
+  }
+  utl::info FLW 977 "eco $mode: $figures: repair on the routed database, [wire_figures $block]"
 }
 
 # ----------------------------------------------------------------------------
@@ -135,13 +158,25 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [lsort $pins]
 }
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# The kit's filler and decap cells are of class CORE, which remove_fillers
-# leaves in place, so they are removed by name and placed again after
+# On a routed design repair_timing estimates each net that it changes from
+# the global router's routes, which, rebuilt from the detailed router's
+# guides, need not reach every pin (RSZ-0074).  The detailed wires are
+# therefore detached from their nets for the repair, which then estimates
+# from placement, and attached again after it to every net that it left
+# alone.
+set held {}
 if {$routed} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set held [$net getName] [list $wire [$wire length] [$wire count]]
+      $wire detach
+    }
+  }
+
+  # The kit's filler and decap cells are of class CORE, which
+  # remove_fillers leaves in place, so they are removed by name and placed
+  # again after
   set fillers 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
@@ -149,16 +184,18 @@ if {$routed} {
       incr fillers
     }
   }
-  utl::info FLW 973 "eco $mode: $fillers filler cells removed"
+  utl::info FLW 973 "eco $mode: [dict size $held] detailed wires detached, $fillers filler cells removed"
 }
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 global_route -start_incremental
 
 # The hold margin here is the sign-off's own (zero) plus the ECO margin;
 # setup keeps the ECO margin too, so that a hold buffer in one mode does
 # not take the other mode's setup below it.
-set hold_margin  $::env(ECO_HOLD_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
-
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
@@ -170,24 +207,38 @@ if {$mode eq "func"} {
     -allow_setup_violations -max_buffer_percent 5
   unset_clock_latency -source [get_clocks {clk_trk clk_io}]
 } elseif {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
-  # Only when hold is missed: on a routed database with one corner loaded,
-  # repair_timing stops with EST-0104 even where it has nothing to repair.
+  # Only when hold is under the margin: on a routed database with one
+  # corner loaded, repair_timing stops with EST-0104 even where it has
+  # nothing to repair.
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent 5
 }
 
 # ----------------------------------------------------------------------------
-# Legalize new and resized cells, reroute changed nets
+# Legalize new and resized cells, find the changed nets
 # ----------------------------------------------------------------------------
 
 global_connect
-set changed 0
+set added 0
+set resized 0
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    incr changed
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
   }
+  $inst setPlacementStatus PLACED
+  lappend moved $inst
+}
+# A new cell that abuts an unchanged one can take its pins' access points,
+# and the router then stops with DRT-1231 on a net that was not touched
+# (run 16 trials); new and resized cells keep a site free on each side.
+if {[llength $moved]} {
+  set_placement_padding -instances [lmap inst $moved {sta::db_inst_to_sta $inst}] -left 1 -right 1
 }
 detailed_placement
 foreach name $locked {
@@ -196,7 +247,7 @@ foreach name $locked {
     $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 971 "eco $mode: $changed new or resized cells"
+utl::info FLW 971 "eco $mode: [expr {$added + $resized}] new or resized cells ($added added, $resized resized)"
 
 set reroute {}
 foreach inst [$block getInsts] {
@@ -225,29 +276,105 @@ foreach net [$block getNets] {
     dict set reroute $name $net
   }
 }
-set rerouted 0
-dict for {name net} $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-utl::info FLW 972 "eco $mode: $rerouted nets to route again"
+utl::info FLW 972 "eco $mode: [dict size $reroute] nets to route again"
 
 global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets, fill and supplies
+# ----------------------------------------------------------------------------
+
 if {$routed} {
-  # The detailed router takes the flow's own arguments
-  set route_args ""
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  if {$rerouted > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ULBF_ECO_OUT)]_drc.rpt \
-      -verbose 1 {*}$route_args
+  set attached 0
+  suppress_message ODB 62
+  dict for {name item} $held {
+    set wire [lindex $item 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $reroute $name]} {
+      odb::dbWire_destroy $wire
+    } else {
+      $wire attach $net
+      incr attached
+    }
   }
+  unsuppress_message ODB 62
+  utl::info FLW 984 "eco $mode: $attached detailed wires attached again"
+
+  if {[dict size $reroute] > 0} {
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+    lappend route_args -verbose 1 -drc_report_iter_step 5
+    if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+      set route_args $::env(DETAILED_ROUTE_ARGS)
+    }
+
+    # The router can stop with DRT-1231 (a pin without an access point) on
+    # nets that the repair did not touch.  Their wires are then destroyed
+    # too and the route is run again.
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+          -output_maze $::env(RESULTS_DIR)/${stem}_maze.log {*}$route_args
+      } message]
+      set route_log [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+      if {![llength $pins] || $attempt == 3} {
+        utl::error FLW 985 "eco $mode: detailed route failed on attempt $attempt ($message)"
+      }
+      foreach {line pin} $pins {
+        set net [[$block findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set reroute [$net getName] $net
+      }
+      utl::warn FLW 986 "eco $mode: [expr {[llength $pins] / 2}] pins without an access point (DRT-1231), their nets routed again"
+    }
+
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+      utl::error FLW 978 "eco $mode: $violations detailed-route violations left"
+    }
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 979 "eco $mode: nets left unrouted"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+
+  # Wires of the nets that were not to be routed again
+  set kept 0
+  set changed 0
+  set lost 0
+  dict for {name item} $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $reroute $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr lost
+    } elseif {[list [$wire length] [$wire count]] eq [lrange $item 1 2]} {
+      incr kept
+    } else {
+      incr changed
+    }
+  }
+  utl::info FLW 980 "eco $mode: other nets' wires: $kept kept, $changed changed by the router, $lost lost"
+  if {$lost > 0} {
+    utl::error FLW 983 "eco $mode: $lost nets that were not to be routed again lost their wires"
+  }
+
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
@@ -257,6 +384,17 @@ check_placement
 # Result
 # ----------------------------------------------------------------------------
 
-read_parasitics [file rootname $::env(ULBF_ECO_OUT)]
+orfs_write_db $output_odb
+if {$routed} {
+  utl::info FLW 981 "eco $mode: [wire_figures $block] written"
+}
+
+read_parasitics $output_odb $stem
 report_mode $mode after
-orfs_write_db $::env(RESULTS_DIR)/$::env(ULBF_ECO_OUT)
+if {$routed} {
+  lassign [missed_figures $mode 0 0] missed figures
+  if {$missed} {
+    utl::error FLW 976 "eco $mode: $figures left after the routed repair"
+  }
+  utl::info FLW 982 "eco $mode: $figures after the routed repair"
+}

@@ -317,34 +317,121 @@ proc register_groups {clock} {
   return $groups
 }
 
-set balanced 0
-foreach {clock target} $::env(CLOCK_LATENCY_TARGETS) {
-  set mean [mean_latency $clock]
-  dict for {net members} [register_groups $clock] {
-    set times [lmap member $members {lindex $member 1}]
-    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$group_mean - $mean > $::env(CLOCK_LATE_GROUP)} {
-      set driver [net_driver [$block findNet $net]]
-      if {$driver ne "NULL" && [is_clock_buffer [$driver getMaster]]} {
-        $driver swapMaster $largest
-        incr upsized
+# Returns the count of late drivers upsized and of balance buffers added;
+# the buffers are numbered from $first.
+proc balance_groups {block largest delay_cell late_too first} {
+  set upsized  0
+  set balanced $first
+  foreach {clock target} $::env(CLOCK_LATENCY_TARGETS) {
+    set mean [mean_latency $clock]
+    dict for {net members} [register_groups $clock] {
+      set times [lmap member $members {lindex $member 1}]
+      set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$group_mean - $mean > $::env(CLOCK_LATE_GROUP)} {
+        set driver [net_driver [$block findNet $net]]
+        if {$late_too && $driver ne "NULL" && [is_clock_buffer [$driver getMaster]]} {
+          $driver swapMaster $largest
+          incr upsized
+        }
+        continue
       }
-      continue
-    }
-    set count [expr {int(round(($mean - $group_mean) / 18.0))}]
-    if {$mean - $group_mean <= $::env(CLOCK_EARLY_GROUP) || $count < 1} {
-      continue
-    }
-    set loads [lmap member $members {lindex $member 0}]
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      set source [[lindex $loads 0] getNet]
-      insert_clock_buffer $block $delay_cell $source $loads "clock_balance_$balanced" $x $y
-      incr balanced
+      set count [expr {int(round(($mean - $group_mean) / 18.0))}]
+      if {$mean - $group_mean <= $::env(CLOCK_EARLY_GROUP) || $count < 1} {
+        continue
+      }
+      set loads [lmap member $members {lindex $member 0}]
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set source [[lindex $loads 0] getNet]
+        insert_clock_buffer $block $delay_cell $source $loads "clock_balance_$balanced" $x $y
+        incr balanced
+      }
     }
   }
+  return [list $upsized [expr {$balanced - $first}]]
 }
+lassign [balance_groups $block $largest $delay_cell 1 0] upsized balanced
 utl::info FLW 956 "$upsized late leaf drivers upsized, $balanced balance buffers"
+
+# ----------------------------------------------------------------------------
+# Leaves across a macro
+# ----------------------------------------------------------------------------
+
+# In run 16 the leaf clknet_leaf_102_trk_clock_regs had 30 registers on
+# both sides of the column of two SRAM macros of g_beam[3].u_weight_bank,
+# its driver on the west side.  The estimate here, which runs straight
+# over the macro, read under 55 ps of slew at the slow corner; the routed
+# net read 79.5 ps at TT against the limit of 60 ps.  A leaf buffer whose
+# registers lie on both sides of a macro (in x or in y, the macro within
+# their span on the other axis) therefore keeps those on its own side, and
+# the others move to a copy of it placed at their centre, fed from its
+# own input, so that the number of levels stays the same.
+proc macro_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc far_side {driver loads boxes} {
+  lassign [$driver getLocation] dx dy
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {axis lo hi olo ohi d} [list 0 $x0 $x1 $y0 $y1 $dx 1 $y0 $y1 $x0 $x1 $dy] {
+      set other [expr {1 - $axis}]
+      set below {}
+      set above {}
+      foreach load $loads {
+        set v [lindex $load $axis]
+        if {$v < $lo} {
+          lappend below $load
+        } elseif {$v > $hi} {
+          lappend above $load
+        }
+      }
+      if {![llength $below] || ![llength $above]} {
+        continue
+      }
+      # The macro must lie within the loads' span on the other axis
+      set span [lmap load $loads {lindex $load $other}]
+      if {$ohi < [tcl::mathfunc::min {*}$span] || $olo > [tcl::mathfunc::max {*}$span]} {
+        continue
+      }
+      return [expr {$d < $lo ? $above : $below}]
+    }
+  }
+  return {}
+}
+
+set boxes    [macro_boxes $block]
+set straddle 0
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf_leaf_*" [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lassign [iterm_center $iterm] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set far [far_side $inst $loads $boxes]
+  if {![llength $far] || [llength $far] == [llength $loads]} {
+    continue
+  }
+  set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / double([llength $far]))}]
+  set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+  insert_clock_buffer $block [$inst getMaster] [[$inst findITerm A] getNet] \
+    [lmap load $far {lindex $load 2}] "clock_across_$straddle" $cx $cy
+  incr straddle
+}
+utl::info FLW 949 "$straddle leaf buffers split across a macro"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Clock slew
@@ -418,6 +505,14 @@ for {set round 0} {$round < 3} {incr round} {
 estimate_parasitics -placement
 set left [llength [slow_clock_drivers $limit]]
 utl::info FLW 958 "$resized clock drivers upsized and $split split for slew, $left still over [format %.0f $::env(CLOCK_SLEW_SLOW)] ps at the slow corner"
+
+# A split for slew can leave a register or two on a buffer high in the
+# tree: in run 16 two such registers of clk_trk came 31 and 29 ps before
+# the tree's mean and set its skew (87.7 ps against 80).  Early groups are
+# therefore balanced again; late ones were upsized above.
+lassign [balance_groups $block $largest $delay_cell 0 $balanced] - rebalanced
+estimate_parasitics -placement
+utl::info FLW 948 "$rebalanced balance buffers after the slew repair"
 
 # Small buffers are added one at a time between a mux and its root driver
 # while a whole step still fits under the clock's target

@@ -39,3 +39,8 @@ if {![llength $ulbf_flop_se] || ![llength $ulbf_gate_in]} {
 set_case_analysis 1 $ulbf_flop_se
 set_false_path -to $ulbf_gate_in
 puts "shift_session: SE held at 1 on [llength $ulbf_flop_se] scan flops, [llength $ulbf_gate_in] clock gate inputs unchecked"
+
+# Every input's minimum delay is ULBF_PORT_HOLD_MARGIN ps below sign-off's,
+# as in the flow's func constraints (constraints/ulbf_environment.tcl:
+# port_min_delay)
+set ::ulbf_port_hold_margin $::env(ULBF_PORT_HOLD_MARGIN)

@@ -1,7 +1,8 @@
 name,figure,value
-ulbf,bench_beam_latency_ns,78.144
+ulbf,bench_beam_latency_ns,72.446
+ulbf,bench_beam_transfer_latency_ns,68.376
 ulbf,bench_products_per_10_cycles,8
-ulbf,bench_update_latency_samples,59.2
+ulbf,bench_update_latency_samples,58
 ulbf,cell_area_um2,13633.5
 ulbf,core_area_um2,48517.1
 ulbf,die_area_um2,50438.9
