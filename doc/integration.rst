@@ -270,13 +270,27 @@ driving cell, so the chip level supplies its own drivers. They carry no
 clock uncertainty. Figures that rest on the fakeram macros, whose Liberty
 is typical only, are estimates.
 
-The models relate their arcs to ``clk_dfe`` and ``pclk`` only. The model
-writer relates an arc only to a clock whose source is a port, and clk_trk
-and clk_io are created on clock muxes inside the block. The ports timed on
-clk_io (the ``ant_``, ``sc_`` and ``beam_`` groups) therefore have no arc
-in the models. They were closed to the following budgets, counted from
-clk_io's mean arrival at the block's registers, and chip-level timing of
-these ports must use the netlist and SPEF.
+The ports timed on clk_io (the ``ant_``, ``sc_`` and ``beam_`` groups)
+have arcs related to ``clk_dfe``, from the clk_dfe edge on which clk_io
+rises: the edge that ends the clk_dfe cycle in which ``div_phase`` is 1.
+The model writer relates an arc only to a clock whose source is a port,
+and clk_io is made by a divider inside the block, so the views' session
+puts clk_io on the ``clk_dfe`` port with that edge; each port arc is then
+set to the database's own figure in the same session. Setup and hold
+values include the block's derates, clock-to-output values none. Each
+corner also has an early model (``ulbf_CORNER_early.lib``) with the early
+clock-to-output, to be read as the minimum library for hold at the chip
+level. The other ports' arcs are related to ``clk_dfe`` and ``pclk`` as
+before.
+
+At the chip level, a clk_io register and such an arc meet once every four
+clk_dfe cycles, so the paths through these ports take a multicycle of 4 for
+setup and 3 for hold on clk_dfe, which gives them the clk_io period. That
+setting was tried only on a chip-level top with one register of its own;
+no full chip has been timed with the models.
+
+The ports were closed to the following budgets, counted from clk_io's mean
+arrival at the block's registers:
 
 ===============================================================  =========  =========  =========
 ports                                                            direction  max delay  min delay
@@ -288,9 +302,11 @@ ports                                                            direction  max 
 ``beam_tvalid``, ``beam_tdata``, ``beam_tuser``, ``beam_tlast``  out        1300.0 ps  0.0 ps
 ===============================================================  =========  =========  =========
 
-``make port-arcs`` compares a few arcs of the models with the database at
-the slow and fast corners. Its figures for the release are in the release
-record.
+``make port-arcs`` compares the port arcs of the slow and fast models with
+the database's own figures and fails on any arc more than 10 ps off or
+missing; ``make port-arcs-fault`` shows that it rejects a shifted setup arc,
+a removed arc and an unfinished session. Both are among the own checks of
+``make signoff``. Their figures for a release are in its release record.
 
 7. Power
 ========

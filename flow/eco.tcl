@@ -237,8 +237,8 @@ foreach inst [$block getInsts] {
 # A new cell that abuts an unchanged one can take its pins' access points,
 # and the router then stops with DRT-1231 on a net that was not touched
 # (run 16 trials); new and resized cells keep a site free on each side.
-if {[llength $moved]} {
-  set_placement_padding -instances [lmap inst $moved {sta::db_inst_to_sta $inst}] -left 1 -right 1
+foreach inst $moved {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach name $locked {
