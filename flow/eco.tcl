@@ -158,6 +158,94 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [lsort $pins]
 }
 
+# Slew misses: repair_design judges nets by its own placement estimate,
+# which on run 16's routed database found 1 of the 11 pins that extraction
+# put over the limit.  The drivers of the nets that the extracted
+# parasitics show over a slew limit therefore take the next larger drive
+# of their own cell family first, up to three rounds, judged each time with
+# the extracted parasitics.
+proc drive_strength {name} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_(ASAP7_75t_\w+)$} $name -> base whole fraction fast suffix]} {
+    return {}
+  }
+  set strength $whole
+  if {$fraction ne ""} {
+    set strength "$whole.[string range $fraction 1 end]"
+  }
+  return [list $base$fast $suffix $strength]
+}
+
+proc next_drive {master} {
+  set own [drive_strength [$master getName]]
+  if {![llength $own]} {
+    return NULL
+  }
+  lassign $own family suffix strength
+  set best NULL
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set skip 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
+      }
+      set other [drive_strength $name]
+      if {$skip || ![llength $other] || [lrange $other 0 1] ne [list $family $suffix]} {
+        continue
+      }
+      set value [lindex $other 2]
+      if {$value > $strength && ($best eq "NULL" || $value < $best_strength)} {
+        set best $candidate
+        set best_strength $value
+      }
+    }
+  }
+  return $best
+}
+
+proc slew_drivers {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+if {$routed && $mode eq "func"} {
+  set upsized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [slew_drivers $block]
+    if {![llength $drivers]} {
+      break
+    }
+    foreach inst $drivers {
+      set larger [next_drive [$inst getMaster]]
+      if {$larger ne "NULL"} {
+        $inst swapMaster $larger
+        incr upsized
+      }
+    }
+  }
+  utl::info FLW 987 "eco $mode: $upsized drivers upsized for slew, [llength [slew_drivers $block]] still over a slew limit with extracted parasitics"
+}
+
 # On a routed design repair_timing estimates each net that it changes from
 # the global router's routes, which, rebuilt from the detailed router's
 # guides, need not reach every pin (RSZ-0074).  The detailed wires are
