@@ -246,22 +246,30 @@ endef
 # 5_4_eco.odb, which becomes 5_route.odb for the final stage.  A session
 # that leaves a miss or a router violation fails, and 5_4_eco.odb is then
 # not written.
+#
+# With extracted parasitics the sessions judge the ports as sign-off does:
+# ULBF_PORT_HOLD_MARGIN is 0 here, and the func sessions read the flow's
+# constraints afresh (5_4_func.sdc) instead of 5_route.sdc, in which the
+# placement-stage margin is written as a number.  In run 18 that margin
+# alone put one scan-input path at -1.8 ps (+2.95 ps worst at sign-off's
+# FF), and the repair that followed could not be routed in time.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 
 $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl constraints/shift.sdc \
-            flow/shift_session.tcl
+            constraints/flow.sdc flow/shift_session.tcl
 	$(call shift_session_sdc,$(RESULTS)/5_4_shift.sdc)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
-	  ULBF_ECO_IN=5_3_fillcell.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco_func.odb \
+	cp constraints/flow.sdc $(RESULTS)/5_4_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func ULBF_PORT_HOLD_MARGIN=0 \
+	  ULBF_ECO_IN=5_3_fillcell.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_func.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_func > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=fast \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=fast ULBF_PORT_HOLD_MARGIN=0 \
 	  ULBF_ECO_IN=5_4_eco_func.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift_fast.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_shift_fast > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=slow \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=slow ULBF_PORT_HOLD_MARGIN=0 \
 	  ULBF_ECO_IN=5_4_eco_shift_fast.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_shift_slow > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func \
-	  ULBF_ECO_IN=5_4_eco_shift.odb ULBF_ECO_SDC=5_route.sdc ULBF_ECO_OUT=5_4_eco_final.odb \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func ULBF_PORT_HOLD_MARGIN=0 \
+	  ULBF_ECO_IN=5_4_eco_shift.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_final.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_final > /dev/null
 	cp $(RESULTS)/5_4_eco_final.odb $(ECO_ODB)
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
