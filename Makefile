@@ -238,43 +238,49 @@ define shift_session_sdc
 	grep -q '^source $(CURDIR)/flow/shift_session.tcl$$' $(1)
 endef
 
-# Repair on the routed database (flow/eco.tcl), one session a mode: func
-# with the flow's constraints, then shift with the shift-mode constraints
-# (one session a corner, as at global route), then func again.  A session
-# that finds nothing under its margins passes its database on unchanged.
-# It reads 5_3_fillcell.odb, the detailed router's result, and writes
+# Repair on the routed database (flow/eco.tcl), one session a corner as
+# sign-off times the block: func at SS (setup, slew and capacitance), func
+# at FF (hold, slew and capacitance), shift at FF and at SS (hold), and func
+# at SS again, which judges setup after the hold buffers.  A session that
+# finds nothing under its margins passes its database on unchanged.  It
+# reads 5_3_fillcell.odb, the detailed router's result, and writes
 # 5_4_eco.odb, which becomes 5_route.odb for the final stage.  A session
 # that leaves a miss or a router violation fails, and 5_4_eco.odb is then
 # not written.
 #
-# With extracted parasitics the sessions judge the ports as sign-off does:
-# ULBF_PORT_HOLD_MARGIN is 0 here, and the func sessions read the flow's
-# constraints afresh (5_4_func.sdc) instead of 5_route.sdc, in which the
-# placement-stage margin is written as a number.  In run 18 that margin
-# alone put one scan-input path at -1.8 ps (+2.95 ps worst at sign-off's
-# FF), and the repair that followed could not be routed in time.
+# The func sessions read sign-off's functional constraints (5_4_func.sdc,
+# a copy of constraints/func.sdc) with one corner loaded, so that the
+# divided clocks are timed from the tree and the ports without the flow's
+# margin (ULBF_PORT_HOLD_MARGIN is 0 here, also for the shift sessions).
+# In run 18 the flow's own view, both corners loaded with the divided
+# clocks' estimated source latency, read -2.9 ps of hold with the port
+# margin and -0.1 ps without it, where sign-off's FF reads +2.95 ps, and
+# the repair that followed could not be routed in time.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 
 $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl constraints/shift.sdc \
-            constraints/flow.sdc flow/shift_session.tcl
+            constraints/func.sdc flow/shift_session.tcl
 	$(call shift_session_sdc,$(RESULTS)/5_4_shift.sdc)
-	cp constraints/flow.sdc $(RESULTS)/5_4_func.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func ULBF_PORT_HOLD_MARGIN=0 \
-	  ULBF_ECO_IN=5_3_fillcell.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_func.odb \
-	  RUN_LOG_NAME_STEM=5_4_eco_func > /dev/null
+	cp constraints/func.sdc $(RESULTS)/5_4_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func CORNERS=slow ULBF_PORT_HOLD_MARGIN=0 \
+	  ULBF_ECO_IN=5_3_fillcell.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_func_slow.odb \
+	  RUN_LOG_NAME_STEM=5_4_eco_func_slow > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func CORNERS=fast ULBF_PORT_HOLD_MARGIN=0 \
+	  ULBF_ECO_IN=5_4_eco_func_slow.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_func_fast.odb \
+	  RUN_LOG_NAME_STEM=5_4_eco_func_fast > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=fast ULBF_PORT_HOLD_MARGIN=0 \
-	  ULBF_ECO_IN=5_4_eco_func.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift_fast.odb \
+	  ULBF_ECO_IN=5_4_eco_func_fast.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift_fast.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_shift_fast > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=slow ULBF_PORT_HOLD_MARGIN=0 \
 	  ULBF_ECO_IN=5_4_eco_shift_fast.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_shift_slow > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func ULBF_PORT_HOLD_MARGIN=0 \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func CORNERS=slow ULBF_PORT_HOLD_MARGIN=0 \
 	  ULBF_ECO_IN=5_4_eco_shift.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_final.odb \
 	  RUN_LOG_NAME_STEM=5_4_eco_final > /dev/null
 	cp $(RESULTS)/5_4_eco_final.odb $(ECO_ODB)
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
-	grep -h -A3 -e "^eco " -e "FLW-09" $(LOGS)/5_4_eco_func.log $(LOGS)/5_4_eco_shift_fast.log \
-	  $(LOGS)/5_4_eco_shift_slow.log $(LOGS)/5_4_eco_final.log
+	grep -h -A3 -e "^eco " -e "FLW-09" $(LOGS)/5_4_eco_func_slow.log $(LOGS)/5_4_eco_func_fast.log \
+	  $(LOGS)/5_4_eco_shift_fast.log $(LOGS)/5_4_eco_shift_slow.log $(LOGS)/5_4_eco_final.log
 
 eco: $(ECO_ODB)
 

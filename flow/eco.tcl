@@ -17,6 +17,29 @@ source [file join [file dirname [info script]] clock_latency.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# With both corners loaded the divided clocks take the judged corner's
+# source latency (flow/clock_latency.tcl), an estimate.  A func session
+# with one corner loaded times them as sign-off does, from the tree, and
+# judges setup at the slow corner and hold at the fast one.
+set single [expr {[llength $::env(CORNERS)] == 1}]
+set corner [lindex $::env(CORNERS) 0]
+proc judges {check} {
+  if {!$::single} {
+    return 1
+  }
+  return [expr {$check eq "setup" ? $::corner eq "slow" : $::corner eq "fast"}]
+}
+proc latency_for {corner} {
+  if {!$::single} {
+    use_source_latency $corner
+  }
+}
+proc latency_off {} {
+  if {!$::single} {
+    unset_clock_latency -source [get_clocks {clk_trk clk_io}]
+  }
+}
+
 proc detail_routed {block} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -69,12 +92,16 @@ proc read_parasitics {odb name} {
 proc report_mode {mode label} {
   puts "eco $mode $label"
   if {$mode eq "func"} {
-    use_source_latency slow
-    report_worst_slack -max
-    report_tns
-    use_source_latency fast
-    report_worst_slack -min
-    unset_clock_latency -source [get_clocks {clk_trk clk_io}]
+    if {[judges setup]} {
+      latency_for slow
+      report_worst_slack -max
+      report_tns
+    }
+    if {[judges hold]} {
+      latency_for fast
+      report_worst_slack -min
+    }
+    latency_off
   } else {
     report_worst_slack -max
     report_worst_slack -min
@@ -87,13 +114,22 @@ proc report_mode {mode label} {
 # misses, each with the floor below which it counts as missed
 proc missed_figures {mode setup_floor hold_floor} {
   if {$mode eq "func"} {
-    use_source_latency slow
-    set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-    use_source_latency fast
-    set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    unset_clock_latency -source [get_clocks {clk_trk clk_io}]
+    set setup n/a
+    set hold  n/a
+    set missed 0
+    if {[judges setup]} {
+      latency_for slow
+      set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+      set missed [expr {$missed || $setup < $setup_floor}]
+    }
+    if {[judges hold]} {
+      latency_for fast
+      set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+      set missed [expr {$missed || $hold < $hold_floor}]
+    }
+    latency_off
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set missed [expr {$setup < $setup_floor || $hold < $hold_floor || $electrical > 0}]
+    set missed [expr {$missed || $electrical > 0}]
   } else {
     set setup n/a
     set electrical n/a
@@ -287,13 +323,22 @@ global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
-  use_source_latency slow
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
-
-  use_source_latency fast
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-    -allow_setup_violations -max_buffer_percent 5
-  unset_clock_latency -source [get_clocks {clk_trk clk_io}]
+  # With one corner loaded, repair_timing on a routed database stops with
+  # EST-0104 where it has nothing to repair, so it runs only on a miss
+  if {[judges setup]} {
+    latency_for slow
+    if {!$single || [sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
+      repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
+    }
+  }
+  if {[judges hold]} {
+    latency_for fast
+    if {!$single || [sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
+      repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+        -allow_setup_violations -max_buffer_percent 5
+    }
+  }
+  latency_off
 } elseif {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
   # Only when hold is under the margin: on a routed database with one
   # corner loaded, repair_timing stops with EST-0104 even where it has
