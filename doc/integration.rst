@@ -201,29 +201,36 @@ section 2.3 (Modes), func and shift. A capture cycle (``test_mode`` 1,
 ----------
 
 Every flip-flop except those of the synchronizers is a scan flop (9,787 in
-release 1.0), and each chain holds the flops of one clock tree. The scan
-flops have no asynchronous set or reset. The kit's scan flop (SDFH) drives
-only QN, so every flop inverts the bit that it passes on, and a chain of
-odd length delivers the inverse of its input at ``scan_out``. The chains of
-release 1.0 (run 14) are listed in the following table.
+release 1.0, 9,723 in run 18 of release 1.1), and each chain holds the
+flops of one clock tree. The scan flops have no asynchronous set or reset.
+The kit's scan flop (SDFH) drives only QN, so every flop inverts the bit
+that it passes on, and a chain of odd length delivers the inverse of its
+input at ``scan_out``. The chains are stitched by location at global
+placement, so their order and lengths follow each run; those of release
+1.0 (run 14) and of run 18 (release 1.1 RTL) are listed in the following
+table.
 
-=====  ===============================  ========  ======  =================
-chain  ports                            clock     flops   scan_out inverted
-=====  ===============================  ========  ======  =================
-0      ``scan_in[0]``, ``scan_out[0]``  clk_trk   1,489   yes
-1      ``scan_in[1]``, ``scan_out[1]``  clk_io    1,590   no
-2      ``scan_in[2]``, ``scan_out[2]``  clk_trk   1,490   no
-3      ``scan_in[3]``, ``scan_out[3]``  pclk      82      no
-4      ``scan_in[4]``, ``scan_out[4]``  clk_trk   1,489   yes
-5      ``scan_in[5]``, ``scan_out[5]``  clk_dfe   1,030   no
-6      ``scan_in[6]``, ``scan_out[6]``  clk_dfe   1,027   yes
-7      ``scan_in[7]``, ``scan_out[7]``  clk_io    1,590   no
-=====  ===============================  ========  ======  =================
+=====  ===============================  ========  ======  ========  ========  ========
+chain  ports                            clock     flops   inverted  clock     flops
+                                        1.0       1.0     1.0       run 18    run 18
+=====  ===============================  ========  ======  ========  ========  ========
+0      ``scan_in[0]``, ``scan_out[0]``  clk_trk   1,489   yes       clk_trk   1,491
+1      ``scan_in[1]``, ``scan_out[1]``  clk_io    1,590   no        clk_io    1,540
+2      ``scan_in[2]``, ``scan_out[2]``  clk_trk   1,490   no        pclk      82
+3      ``scan_in[3]``, ``scan_out[3]``  pclk      82      no        clk_dfe   1,044
+4      ``scan_in[4]``, ``scan_out[4]``  clk_trk   1,489   yes       clk_trk   1,492
+5      ``scan_in[5]``, ``scan_out[5]``  clk_dfe   1,030   no        clk_trk   1,491
+6      ``scan_in[6]``, ``scan_out[6]``  clk_dfe   1,027   yes       clk_dfe   1,042
+7      ``scan_in[7]``, ``scan_out[7]``  clk_io    1,590   no        clk_io    1,541
+=====  ===============================  ========  ======  ========  ========  ========
 
-The longest chain sets the load time, 1,590 scan_clk cycles (15.9 us at
-100 MHz). The flow writes the shift order to ``scan_chains.txt`` in its
-results folder, one line per flop with its position from ``scan_in`` and
-whether its QN holds the inverse of the bit that entered the chain.
+In run 18, chains 0, 5 and 7 (odd length) deliver the inverse of their
+input at ``scan_out``. The longest chain sets the load time: 1,590 scan_clk
+cycles in release 1.0 and 1,541 in run 18 (15.9 and 15.4 us at 100 MHz).
+The flow writes the shift order to ``scan_chains.txt`` in its results
+folder, one line per flop with its position from ``scan_in`` and whether
+its QN holds the inverse of the bit that entered the chain; a chip-level
+pattern set must be made from that file of the release's own run.
 
 5.3 Shift timing
 ----------------
