@@ -230,10 +230,14 @@ GRT_SHIFT_HOLD_MARGIN = 10
 
 # The flow's sessions read the shift-mode constraints with scan_en held at
 # the scan flops' SE pins instead of the port, so that the clock gates pass
-# scan_clk (flow/shift_session.tcl).  The copy fails if the line that it
-# replaces is gone.
+# scan_clk (flow/shift_session.tcl).  The switch comes after the ports'
+# reference register has been chosen with scan_en held at the port, as
+# sign-off chooses it: chosen after the switch, the mean took in the gated
+# registers, and run 18's scan_in[7] path read at least 7.4 ps more hold
+# slack in the flow than at sign-off (-4.5 ps at FF).  The copy fails if
+# the line that it follows is gone.
 define shift_session_sdc
-	sed 's|^set_case_analysis 1 \[get_ports scan_en\]$$|source $(CURDIR)/flow/shift_session.tcl|' \
+	sed 's|^set scan_arrival \[at_mean_arrival scan_clk\]$$|&\nsource $(CURDIR)/flow/shift_session.tcl|' \
 	  constraints/shift.sdc > $(1)
 	grep -q '^source $(CURDIR)/flow/shift_session.tcl$$' $(1)
 endef

@@ -150,12 +150,19 @@ export ULBF_SDC = $(ULBF_ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Input ports' hold takes this many ps more in the flow's constraints than
-# at sign-off (constraints/flow.sdc, flow/shift_session.tcl).  Run 16's only
-# hold misses were port paths: scan_in[6] into u_ingress/staging_q[20] read
-# +10.0 ps at the global-route repair, +0.8 ps in the routed check and
-# -6.8 ps at sign-off (FF), and sc_beam[1] and scan_in[7] missed by 2.2 and
-# 2.5 ps in shift.  Register-to-register paths kept the 10 ps margin.
-export ULBF_PORT_HOLD_MARGIN = 15
+# at sign-off (constraints/flow.sdc, flow/shift_session.tcl); the routed
+# check judges the ports without it.  Run 16's only hold misses were port
+# paths: scan_in[6] into u_ingress/staging_q[20] read +10.0 ps at the
+# global-route repair, +0.8 ps in the routed check and -6.8 ps at sign-off
+# (FF), and sc_beam[1] and scan_in[7] missed by 2.2 and 2.5 ps in shift.
+# Run 18, with 15 ps here, missed one: scan_in[7] into
+# u_ingress/port_data_q[2] (SI) at -4.5 ps in shift at FF, a path that
+# had at least 25 ps without the margin at global route.  Of its loss, 3 ps
+# came from the flow's shift sessions choosing the ports' reference
+# register with the gated registers clocked (now chosen as sign-off does)
+# and 4.5 ps lie between the routed check's extraction and sign-off's.
+# Register-to-register paths kept the 10 ps margin in both runs.
+export ULBF_PORT_HOLD_MARGIN = 25
 
 # repair_design aims this many percent under each slew limit.  Run 16's
 # routed database read 11 pins at up to 327.1 ps against 320 ps at FF, all

@@ -2,9 +2,10 @@
 # shift_session.tcl : scan enable as the flow's shift-mode sessions hold it
 # ============================================================================
 
-# Sourced by the flow's copies of constraints/shift.sdc in place of its case
-# analysis on scan_en (Makefile: grt-repair and eco); sign-off reads
-# constraints/shift.sdc itself.
+# Sourced by the flow's copies of constraints/shift.sdc right after the
+# ports' reference register is chosen (Makefile: grt-repair and eco), which
+# sign-off and these sessions therefore choose alike, with scan_en held at
+# the port; sign-off reads constraints/shift.sdc itself.
 #
 # OpenSTA passes no clock edge through an ICG cell whose SE is held at 1.
 # With scan_en constant at the port, every register behind a clock gate is
@@ -36,6 +37,7 @@ foreach cell [get_cells *] {
 if {![llength $ulbf_flop_se] || ![llength $ulbf_gate_in]} {
   error "shift_session.tcl: [llength $ulbf_flop_se] scan flop SE pins and [llength $ulbf_gate_in] clock gate inputs found"
 }
+unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 $ulbf_flop_se
 set_false_path -to $ulbf_gate_in
 puts "shift_session: SE held at 1 on [llength $ulbf_flop_se] scan flops, [llength $ulbf_gate_in] clock gate inputs unchecked"
