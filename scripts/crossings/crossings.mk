@@ -50,6 +50,7 @@ CROSSINGS_ENV = ULBF_ODB=$(CROSSINGS_ODB) \
                 ULBF_LAYER_RC=$(CROSSINGS_PLATFORM)/setRC.tcl \
                 RCX_RULES=$(CROSSINGS_PLATFORM)/rcx_patterns.rules \
                 ULBF_FUNC_SDC=constraints/func.sdc \
+                ULBF_PORT_HOLD_MARGIN=0 \
                 ULBF_SHIFT_SDC=$(CROSSINGS_SHIFT_SDC) \
                 ULBF_TIMING=$(CURDIR)/signoff/ulbf.timing.toml
 

@@ -25,7 +25,11 @@ while {[llength $pending]} {
       continue
     }
     if {[string match "BUF*" [$master getName]]} {
-      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      # The tree builder's dummy loads (clkload*) drive nothing
+      set driven [[[$iterm getInst] findITerm Y] getNet]
+      if {$driven ne "NULL"} {
+        lappend pending $driven
+      }
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock]} {
       incr registers
     }
