@@ -262,25 +262,22 @@ endef
 # the repair that followed could not be routed in time.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 
+# One session of the routed check: mode, corner, input database, constraints
+# and the stem of its output database and log
+define eco_session
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=$(1) CORNERS=$(2) ULBF_PORT_HOLD_MARGIN=0 \
+	  ULBF_ECO_IN=$(3) ULBF_ECO_SDC=$(4) ULBF_ECO_OUT=$(5).odb RUN_LOG_NAME_STEM=$(5) > /dev/null
+endef
+
 $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_latency.tcl constraints/shift.sdc \
             constraints/func.sdc flow/shift_session.tcl
 	$(call shift_session_sdc,$(RESULTS)/5_4_shift.sdc)
 	cp constraints/func.sdc $(RESULTS)/5_4_func.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func CORNERS=slow ULBF_PORT_HOLD_MARGIN=0 \
-	  ULBF_ECO_IN=5_3_fillcell.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_func_slow.odb \
-	  RUN_LOG_NAME_STEM=5_4_eco_func_slow > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func CORNERS=fast ULBF_PORT_HOLD_MARGIN=0 \
-	  ULBF_ECO_IN=5_4_eco_func_slow.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_func_fast.odb \
-	  RUN_LOG_NAME_STEM=5_4_eco_func_fast > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=fast ULBF_PORT_HOLD_MARGIN=0 \
-	  ULBF_ECO_IN=5_4_eco_func_fast.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift_fast.odb \
-	  RUN_LOG_NAME_STEM=5_4_eco_shift_fast > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=shift CORNERS=slow ULBF_PORT_HOLD_MARGIN=0 \
-	  ULBF_ECO_IN=5_4_eco_shift_fast.odb ULBF_ECO_SDC=5_4_shift.sdc ULBF_ECO_OUT=5_4_eco_shift.odb \
-	  RUN_LOG_NAME_STEM=5_4_eco_shift_slow > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ULBF_ECO_MODE=func CORNERS=slow ULBF_PORT_HOLD_MARGIN=0 \
-	  ULBF_ECO_IN=5_4_eco_shift.odb ULBF_ECO_SDC=5_4_func.sdc ULBF_ECO_OUT=5_4_eco_final.odb \
-	  RUN_LOG_NAME_STEM=5_4_eco_final > /dev/null
+	$(call eco_session,func,slow,5_3_fillcell.odb,5_4_func.sdc,5_4_eco_func_slow)
+	$(call eco_session,func,fast,5_4_eco_func_slow.odb,5_4_func.sdc,5_4_eco_func_fast)
+	$(call eco_session,shift,fast,5_4_eco_func_fast.odb,5_4_shift.sdc,5_4_eco_shift_fast)
+	$(call eco_session,shift,slow,5_4_eco_shift_fast.odb,5_4_shift.sdc,5_4_eco_shift_slow)
+	$(call eco_session,func,slow,5_4_eco_shift_slow.odb,5_4_func.sdc,5_4_eco_final)
 	cp $(RESULTS)/5_4_eco_final.odb $(ECO_ODB)
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
 	grep -h -A3 -e "^eco " -e "FLW-09" $(LOGS)/5_4_eco_func_slow.log $(LOGS)/5_4_eco_func_fast.log \
