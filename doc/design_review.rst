@@ -46,7 +46,7 @@ R5   high     The tracking macros draw about 3.5 W/mm2,    Two macro groups unde
                                                            from an early drop run.
 R6   high     A div_sync register on an ordinary leaf sees div_sync register and divider on one early   skew script; signoff clocks   pass
               about 250 ps of skew to the divider.         branch, listed as clocked apart (2.2).
-R7   medium   A whole-sample peak offset cannot steer mu.  Fractional early-late discriminator at       bench run fractional; model   see 3.1
+R7   medium   A whole-sample peak offset cannot steer mu.  Fractional early-late discriminator at       bench run fractional; model   pass, 3.1
                                                            offsets 0 and +1 of the expected end,        closed-loop test (S8)
                                                            normalised by their mean (4.6, release 1.1).
 R8   medium   A transfer accepted on the edge that enters  Ready gated by the synchronized reset        bench reset runs              pass
@@ -67,7 +67,7 @@ R13  medium   An outline sized from synthesized cells      Size from the scan-sw
               reads near 60% when routed.                  hold, tree and port growth.                  design
 S1   high     Symbols without signal drive both loops to   THRESHOLD per beam; below it, or at zero,    bench run noise_gap; model    pass
               random words.                                the words hold (4.6).                        test
-S2   high     With mu in [0, 1) and nominal timing at 0,   y[n] = x(n - 0.5 + mu), mu in [-0.5, 0.5),   bench run fractional; model   see 3.1
+S2   high     With mu in [0, 1) and nominal timing at 0,   y[n] = x(n - 0.5 + mu), mu in [-0.5, 0.5),   bench run fractional; model   pass, 3.1
               timing errors of one sign are never          nominal 0, in the central interval (4.5,     closed-loop test (drift
               corrected.                                   release 1.1).                                through zero both ways)
 S3   high     The asynchronous assertion of the reset      Synchronizer output through two plain        bench reset runs; signoff     pass
@@ -87,7 +87,7 @@ S7   high     An early-late difference about the largest   Discriminator at offs
               0.3-sample delay), because the maximum falls threshold (4.6).
               away from the symbol end in about half the
               symbols.
-S8   medium   The discriminator's own noise, about 0.85    Release 1.1: interpolation always in the     model tests of the response   see 3.1
+S8   medium   The discriminator's own noise, about 0.85    Release 1.1: interpolation always in the     model tests of the response   pass, 3.1
               sample a symbol, needs small gains (a time   central interval, y[n] = x(n - 0.5 + mu),    curve and of the closed loop
               constant of about 24 symbols), and a         no extra look-ahead (4.5); discriminator at  (784 symbols, both signs,
               positive mu is under-corrected (about 0.28   offsets 0 and +1 (4.6). Tap selection by     drift); bench run fractional
@@ -166,9 +166,13 @@ has them, a delay of +0.3 sample, a step to -0.3 and a drift back to +0.3,
 the beam's residual timing settles at +0.038, -0.049 and +0.027 sample
 against a tolerance of 0.106 sample derived from the discriminator's
 noise. The bench's fractional run follows the model bit for bit on the RTL
-with delays of both signs. The status column reads "see 3.1" until the
-change has been taken through the full flow, whose run record then closes
-these rows.
+with delays of both signs. Run 18 took the change through the full flow
+(runs/run18.rst): the bench's 12 runs, the fractional run among them,
+pass on the RTL, and all 24 gate-level runs pass on its synthesized and
+final netlists, so R7, S2 and S8 are closed by run 18 together with the
+model tests. Release 1.1 itself is not signed off: run 18 misses one
+shift-mode hold endpoint at FF by 4.5 ps (a port path, unrelated to the
+timing loop), and its crossing-pair skew reads -92.5 ps against 80 ps.
 
 4. Timing-loop change for release 1.1
 =====================================

@@ -38,6 +38,8 @@ run  netlist             box (um)    stage       WNS          TNS         hold W
 16   release 1.1 RTL     224.532     global rt.  +8.8 ps      0           +10.0 ps   0         n/a     n/a
 16   release 1.1 RTL     224.532     sign-off    +23.8 ps     0           -6.8 ps    n/a       0+0     54.28%
 17   release 1.1 RTL     224.532     placement   +97.1 ps     0           -6.9 ps    0         n/a     n/a
+18   release 1.1 RTL     224.532     global rt.  +11.0 ps     0           +10.0 ps   0         n/a     n/a
+18   release 1.1 RTL     224.532     sign-off    +33.9 ps     0           -4.5 ps    n/a       0+0     53.91%
 ===  ==================  ==========  ==========  ===========  ==========  =========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
@@ -177,4 +179,22 @@ without its commit cycle) at 4 threads, with ``make place`` and
 on every clock (clk_trk +97.1 ps, clk_dfe +105.1 ps, clk_io +174.5 ps).
 At 4 threads the placement differs from an 8-thread one, so its figures
 are not comparable bit for bit with run 16's.
+
+Run 18 is ``make signoff`` of the release 1.1 RTL at 8 threads with the
+flow fixes for run 16's misses (run18.rst): the ports' hold margin, a
+slew margin, leaf buffers split across macros and a second balance of
+early groups at the tree, and the repairing routed ECO. It started on
+768faee and, after the global-route repair stopped on a bug of
+flow/eco.tcl, went on in the same build from 0ba818c, whose inputs to
+the earlier stages are the same. The routed check started a repair that
+the detailed router could not finish (eco_trial.rst), so the target went
+on from the router's database. Sign-off passes everything but one
+shift-mode hold endpoint at FF (-4.5 ps, scan_in[7]); its global-route
+row is the func repair session's, with both corners loaded, and its
+sign-off row gives functional setup at SS and the worst hold over both
+modes (shift, FF). The own clock check fails on crossing-pair skew
+(-92.5 ps).
+
+The routed ECO trials on copies of run 16's and run 18's routed
+databases are in eco_trial.rst.
 

@@ -1,0 +1,139 @@
+Routed ECO trials
+=================
+
+``flow/eco.tcl`` repairs on the routed database in the stage ``make eco``
+(one session a mode: func, shift at FF, shift at SS, func again). This
+record gives its trials on a routed database with real misses. Each trial
+copies run 16's build folder, whose ``5_3_fillcell.odb`` is the detailed
+router's result of ``bdd36d0``, and runs ``make eco`` of the commit named.
+The trials ran beside other runs, at 7 threads, with their processes
+first in line for the kernel's out-of-memory killer.
+
+1. The routed database
+----------------------
+
+Run 16's routed database, as the func session reads it with extracted
+parasitics (both corners loaded, the flow's constraints), and as sign-off
+read it:
+
+=========================  ==========================  ===========================
+figure                     func session, extracted     sign-off (run 16)
+=========================  ==========================  ===========================
+setup, SS                  +23.8 ps                    +23.8 ps
+hold, FF                   +0.8 ps (under the 1 ps     -6.8 ps (scan_in[6])
+                           margin)
+slew pins over 320 ps      11 (worst 327.1 ps)         11 at FF (worst 327.1 ps)
+routed nets                108,074                     n/a
+=========================  ==========================  ===========================
+
+2. How the stage repairs
+------------------------
+
+- The detailed wires of every net are detached from their nets, and the
+  kit's filler and decap cells removed, so that the resizer estimates the
+  nets that it changes from placement (on a routed database it otherwise
+  reads routes rebuilt from the detailed router's guides, which need not
+  reach every pin).
+- Every placed cell is locked; new and resized cells are placed with one
+  free site on each side and legalized.
+- The wires of every net whose pins did not change are attached again;
+  the changed nets are routed by the detailed router (at most
+  ECO_ROUTE_END_ITERATION iterations). Nets that stop the router with
+  DRT-1231 (a pin without an access point) lose their wires and are
+  routed again, up to three attempts.
+- The stage counts the other nets' wires as kept, changed or lost, and
+  fails on a lost wire, a router violation, an unrouted net or a miss
+  left after the repair.
+
+3. Trial A (commit ae6a4b5)
+---------------------------
+
+The func session read the figures of section 1 and repaired:
+
+::
+
+   [INFO FLW-0977] eco func: setup 23.8 ps, hold 0.8 ps, 11 slew or capacitance misses: repair on the routed database, 108074 routed nets, 10536359 wire entries
+   [INFO FLW-0973] eco func: 108074 detailed wires detached, 135333 filler cells removed
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO FLW-0971] eco func: 1 new or resized cells (1 added, 0 resized)
+   [INFO FLW-0972] eco func: 2 nets to route again
+   [INFO FLW-0984] eco func: 108073 detailed wires attached again
+
+repair_design, judging nets by its placement estimate, found 1 of the 11
+slew pins and changed nothing. The detailed router's first iteration
+(16 minutes, 37 GB) ended with 150 metal-spacing violations, 69 on M1
+and 81 on M2, and its second left the same 150. Its third stopped on
+DRT-1231 at two pins of nets that the repair had not touched; the stage
+destroyed their wires and started the route again, which read the same
+150 violations at once. The trial was stopped there, 50 minutes into the
+route, when run 18 began its own detailed route (two routes do not fit in
+the machine's memory together).
+
+What follows from trial A:
+
+- The repair itself works on the routed database: the hold miss took one
+  buffer, and every other net kept its wire through the detach and
+  attach.
+- The 150 spacing violations do not come from the one new cell (they lie
+  all over the die) and the router cannot remove them in its later
+  iterations. Whether they come from detaching and attaching the wires,
+  from the filler removal or from the router's own check of a finished
+  database was not settled in this trial.
+- Slew misses need a repair that reads the extracted parasitics: commit
+  0ba818c upsizes the driver of each net that extraction puts over a
+  slew limit, before repair_design.
+
+4. Run 18's own ECO stage (commit 0ba818c)
+------------------------------------------
+
+Inside run 18's `make signoff` the routed check read the func session
+(both corners loaded) at::
+
+   [INFO FLW-0977] eco func: setup 32.0 ps, hold -2.9 ps, 0 slew or capacitance misses: repair on the routed database, 106023 routed nets, 10309154 wire entries
+   [INFO FLW-0987] eco func: 0 drivers upsized for slew, 0 still over a slew limit with extracted parasitics
+   [INFO FLW-0971] eco func: 3 new or resized cells (3 added, 0 resized)
+   [INFO FLW-0972] eco func: 6 nets to route again
+   [INFO FLW-0984] eco func: 106020 detailed wires attached again
+
+The detailed router's first iteration (16 minutes) ended with 137
+violations, and the second began with the same 137. The session was
+stopped after 24 minutes of routing, since at about 15 minutes an
+iteration the stage's limit of 24 iterations would have taken hours, and
+the target went on from the router's database. The -2.9 ps was the flow's
+view, not sign-off's: sign-off's func hold at FF on that database is
++2.9 ps (run18.rst, section 4).
+
+5. The router on an unchanged database
+--------------------------------------
+
+To find where the markers come from, the detailed router was run for one
+iteration on run 16's ``5_3_fillcell.odb`` as it is: fill in place, no
+wire detached, no cell added (a diagnostic session, not a flow stage).
+
+The router's first iteration ended with::
+
+   [INFO DRT-0199]   Number of violations = 183.
+   Viol/Layer          M1     M2
+   Metal Spacing      102     81
+
+With the fill removed as the ECO removes it, trial A read 150 (69 on M1,
+81 on M2). So the markers are there before any repair: the 81 on M2 on
+the routed database itself, and on M1 33 more with the fill in place. The
+detailed router had ended its own run with 0 violations, and sign-off's
+drc passes the GDS (0 markers in its windows, outside the rules that
+stock blocks break). Whether the markers are real spacing errors in
+windows that the draws did not judge, or the router's own reading of a
+database whose pin access it computes afresh, was not settled.
+
+6. What the stage needs next
+----------------------------
+
+- Judge the router by the markers that touch the nets it routes again,
+  not by its whole count: ``-output_drc`` names the nets of each marker,
+  and markers that lie on none of the changed nets were there before.
+- Bound the route at a few iterations, since the markers that were there
+  before do not go away with more.
+- Until then the stage is a check that repairs only where the router
+  leaves no marker, and `make signoff` goes on from the router's database
+  when it fails.

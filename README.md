@@ -25,12 +25,14 @@ Release 1.1, which fixes the timing loop's asymmetry (review S8), is in
 progress and **not signed off or released**. Its RTL is on main (timing
 loop, the timing-error clamp and the ingress without its commit cycle);
 the RTL freeze is lifted for it ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-Run 16 took the first RTL of the change (`bdd36d0`) through the unchanged
-flow: it routes with no overflow and no router or DRC marker, but ends
-SIGNOFF FAIL on hold misses of up to 6.8 ps at port endpoints, 11 slew
-misses, one tracker clock leaf at 79.5 ps of slew and clk_trk's skew at
-87.7 ps ([runs/run16.rst](runs/run16.rst)). No routed run of the latest
-RTL has been made yet.
+Run 18 took that RTL through the flow with the fixes for run 16's misses
+([runs/run18.rst](runs/run18.rst)): it routes with no overflow and no
+router or DRC marker, and ends SIGNOFF FAIL on one endpoint only, hold in
+shift mode at FF at -4.5 ps (scan_in[7] into the first flop of chain 7);
+28 of 29 judged checks pass, among them every clock, slew, gate-level and
+bench check that run 16 missed. Its own clock check fails on the skew at
+crossing register pairs (-92.5 ps against 80 ps). The routed ECO stage
+does not yet route a repair cleanly ([runs/eco_trial.rst](runs/eco_trial.rst)).
 
 ## Targets and results
 
@@ -84,43 +86,45 @@ die's 10 um windows (106 of 529 on each run), not of the whole die.
 
 ### Release 1.1 work
 
-Two sources stand here. *run 16* is `make signoff` from a clean checkout
-of `bdd36d0`, the first RTL of the change, with its own `signoff run` in
-full and the own scripts ([runs/run16.rst](runs/run16.rst)). *HEAD* is
-the latest RTL on main, which run 16 does not contain (the clamp of the
-timing error and the ingress without its commit cycle): signoff's bench,
-coverage and mutant checks, the model tests and `make latency-sweep` on
-it. Run 17 placed that RTL only.
+*run 18* is `make signoff` of the release 1.1 RTL with the flow of
+`0ba818c` (its stages through global routing started at `768faee`, whose
+inputs to them are the same; [runs/run18.rst](runs/run18.rst), section
+1). *signoff 18* is `signoff run` in full inside that target, *own 18*
+the project's own scripts there, and *drc draws* are `signoff run --only
+drc --seed N` on run 18's GDS. Run 16 is the first RTL of the change
+through the release 1.0 flow ([runs/run16.rst](runs/run16.rst)).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +23.8 / +161.1 / +211.5 ps | run 16 |
-| hold, func, SS / TT / FF | >= 0 | +0.5 / **-1.8 / -6.8 ps** (one scan-input endpoint) | run 16 |
-| hold, shift, SS / TT / FF | >= 0 | **-2.2** / +1.1 / **-2.5 ps** (port endpoints) | run 16 |
+| setup, func, SS / TT / FF | >= 0 | +33.9 / +140.3 / +193.9 ps | signoff 18 |
+| hold, func, SS / TT / FF | >= 0 | +12.4 / +6.9 / +2.9 ps | signoff 18 |
+| setup, shift, SS | >= 0 | +4,224.2 ps | signoff 18 |
+| hold, shift, SS / TT / FF | >= 0 | +10.7 / +6.9 / **-4.5 ps** (scan_in[7], one endpoint) | signoff 18 |
 | setup at placement, SS, ideal clocks | within 5% of each period | met on every clock (worst +97.1 ps, clk_trk) | run 17 |
-| crossing table | no negative slack | none negative | run 16 (make crossings) |
-| mean insertion delay | 350 / 420 ps within 5% | 362.6 / 408.9 / 400.7 ps | run 16 |
-| skew within a domain | <= 80 ps | 34.8 / **87.7** / 39.1 ps | run 16 |
-| skew at crossing pairs | <= 80 ps | worst -78.4 ps over 21,400 pairs | run 16 |
-| clock slew | <= 60 ps | **79.5 ps** (one tracker leaf, 18 pins) | run 16 |
-| slew, capacitance, fanout | within the limits | **11 pins over** (327.1 ps against 320 ps) | run 16 |
-| static IR drop per rail | <= 3% | 1.72% VDD, 1.31% VSS | run 16 |
-| utilization of the L core, routed | 53 to 55% | 54.28% | run 16 |
-| SLVT share | <= 32% | 27.20% | run 16 |
-| routing and DRC | 0 markers | 0 router, 0 DRC in 106 of 529 windows | run 16 |
-| sustained throughput | >= 8.0 | 8.000 | HEAD |
-| antenna sample to beam sample, referred | <= 81.4 ns | 72.4 ns on the workload, 78.96 ns worst of ten alignments | HEAD |
-| symbol end to new tracking words | <= 64 samples | 58.0 samples | HEAD |
-| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 (bench of `b225d92`) | run 16 |
-| line and branch coverage | >= 90% | 99.18% / 98.83% | HEAD |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `d6ab2f3` |
-| timing loop, model closed loop | residual within the noise tolerance | +0.038 / -0.049 / +0.027 sample against 0.106 | HEAD (model tests) |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (21 passed) | run 16 |
+| mean insertion delay | 350 / 420 ps within 5% | 361.1 / 408.1 / 408.4 ps | own 18 |
+| skew within a domain | <= 80 ps | 26.4 / 69.7 / 40.2 ps | own 18 |
+| skew at crossing pairs | <= 80 ps | **-92.5 ps** over 21,605 pairs (clk_dfe config registers into a late clk_trk gated branch) | own 18 |
+| clock slew | <= 60 ps | 48.9 ps (TT) | signoff 18 |
+| slew, capacitance, fanout | within the limits | met at every corner | signoff 18 |
+| static IR drop per rail | <= 3% | 1.73% VDD, 1.30% VSS | signoff 18 |
+| power, workload, SS | none | 120.0 mW (estimate, as release 1.0) | signoff 18 |
+| utilization of the L core, routed | 53 to 55% | 53.91% | own 18 |
+| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 18 |
+| SLVT share | <= 32% | 24.32% | own 18 |
+| routing and DRC | 0 markers | 0 router markers; 0 DRC markers in 106 of 529 windows in each of three draws (signoff's own, seeds 2 and 3) | signoff 18, drc draws |
+| scan chains | 8 chains, shift through every chain | 8 chains, 9,723 flops, all shift at their lengths on the final netlist | own 18 |
+| sustained throughput | >= 8.0 | 8.000 | signoff 18 |
+| antenna sample to beam sample, referred | <= 81.4 ns | 72.4 ns on the workload; 78.96 ns worst of ten alignments (`make latency-sweep`) | signoff 18, own 18 |
+| symbol end to new tracking words | <= 64 samples | 58.0 samples | signoff 18 |
+| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 18 |
+| line and branch coverage | >= 90% | 99.18% / 98.83% | signoff 18 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | signoff 18 |
+| timing loop, model closed loop | residual within the noise tolerance | +0.038 / -0.049 / +0.027 sample against 0.106 | model tests (in own 18) |
+| size | about 105,000 synthesized, 107,000 placed | 103,761 synthesized cells, 104,958 placed standard cells | signoff 18 |
+| hand-off port arcs | within 10 ps of the database | met (`make port-arcs`) | own 18 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (28 passed; failed: slack) | signoff 18 |
 
-Bold figures miss their limit. Run 16's bench, coverage, mutant and
-gate-level failures came from its bench, whose own Farrow reference was
-still release 1.0's; with the corrected bench every run passes on run 16's
-synthesized and final netlists (24 of 24, run16.rst, section 4).
+Bold figures miss their limit.
 
 ## What is closed and what is open
 
@@ -153,45 +157,57 @@ Closed in release 1.0:
   (run 15, with the pending list empty; run 14 had ended FAIL only on two
   stale pending rows).
 
-Closed for release 1.1 on main (not yet through a routed run):
+Closed for release 1.1 on main and shown by run 18 (not yet released):
 
 - Timing loop (review S8, R7, S2): interpolation at n - 0.5 + mu, the
   discriminator at offsets 0 and +1 and the halved long-prefix product;
-  the model's closed-loop test passes and the expected failure is gone.
+  the model's closed-loop test passes and the expected failure is gone;
+  the bench's fractional run and all 24 gate-level runs pass on run 18's
+  netlists.
 - Antenna-to-beam latency in every transfer alignment (review L1): 78.96 ns
   referred at worst, where release 1.0 read up to 84.7 ns before the
   half-sample reference; `make latency-sweep` checks all ten.
 - Two independent reviews of the change (rows U1 to U6 and V1 to V9 of
   the review table), each finding fixed or stated.
+- Run 16's slew misses (11 pins), clock-pin slew (79.5 ps, a tracker leaf
+  whose registers lay on both sides of an SRAM column) and clk_trk skew
+  (87.7 ps, registers left on slew-split buffers): run 18 reads 0 pins,
+  48.9 ps and 69.7 ps.
+- Hand-off timing models: the ports on clk_io (`ant_`, `sc_`, `beam_`)
+  have arcs related to the clk_dfe edge on which clk_io rises, every port
+  arc is the database's own figure, and an early model serves hold;
+  `make port-arcs` and its fault target run inside `make signoff`.
 
 Open (each is also in [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst) or [runs/](runs/README.rst);
 signoff/pending is empty):
 
-- Release 1.1 is not signed off: no `make signoff` of the latest RTL has
-  been run. Run 16 (earlier RTL) missed hold by up to 6.8 ps, slew on 11
-  pins, clock slew (79.5 ps) and clk_trk skew (87.7 ps).
-- One tracker clock leaf read 79.5 ps of slew after routing in run 16,
-  where the tree stage estimated it under 55 ps; the cause after the tree
-  was not read (runs/run16.rst, section 4).
-- `make eco` only checks the routed database: where it finds a miss, as
-  in run 16, `make signoff` goes on from the router's database and fails.
-  A routed repair is not available.
-- Hand-off timing models: `make views` now gives the ports on clk_io
-  (`ant_`, `sc_`, `beam_`) arcs related to the clk_dfe edge on which
-  clk_io rises (the edge after the cycle in which div_phase is 1), puts
-  every port arc at the database's own figure from the same session and
-  adds an early model for hold. On run 16's database, outside its
-  `make signoff`, `make port-arcs` passed (80 arcs at SS and FF, none
-  over 0.3 ps apart; release 1.0 read 10 of 16 missing or over 10 ps) and
-  `make port-arcs-fault` rejected each of its three bad inputs. The views
-  of a release 1.1 run have not been made by `make signoff` yet.
+- Release 1.1 is not signed off. Run 18 misses hold in shift mode at FF
+  by 4.5 ps on one port endpoint (scan_in[7] into
+  u_ingress/port_data_q[2]); the flow's port hold margin was 15 ps, and
+  its shift sessions chose the ports' reference register differently from
+  sign-off. Commit `bf35391` chooses it as sign-off does and raises the
+  margin to 25 ps; no run has used it yet.
+- Skew at crossing register pairs: -92.5 ps in run 18 (limit 80 ps,
+  release 1.0 -79.2 ps), from clk_dfe configuration registers into the
+  gated branch of tracker beam 2, which arrives 32 to 45 ps after
+  clk_trk's mean. No fix yet.
+- The routed ECO stage repairs on the routed database (detached and
+  re-attached wires, legalized new cells, only changed nets routed), but
+  the detailed router, started on a finished database, reports about 140
+  to 150 M1 and M2 spacing markers even with nothing changed and does not
+  clear them, so no repair has yet been routed to the end
+  ([runs/eco_trial.rst](runs/eco_trial.rst)). The routed check itself now
+  judges one corner a session from sign-off's constraints; on run 18 it
+  finds nothing to repair, as sign-off finds nothing in func, but it does
+  not see the shift miss (+2.9 ps against -4.5 ps; -0.03 ps with
+  `bf35391`).
 - Unit assertions of mutant survivors 101 to 103 reach signoff's mutant
   runs only through checker modules on functional nets, which were not
   adopted ([runs/mutants.rst](runs/mutants.rst), section 6).
 - Review U5: no run starts a beam at one end of mu's range.
-- Size: about twice the first estimate (106,289 synthesized cells in
-  run 16).
+- Size: about twice the first estimate (103,761 synthesized cells in
+  run 18).
 - The fakeram macros have typical-only Liberty: paths through them, macro
   power and the drop are estimates.
 
