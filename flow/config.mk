@@ -177,9 +177,11 @@ export SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN  = 1
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN  = 10
-# The routed ECO's detailed route stops after this many iterations (the
-# full route converges in about 20); violations left then fail the stage
-export ECO_ROUTE_END_ITERATION = 24
+# The routed ECO's detailed route stops after this many iterations; its
+# markers on the nets routed again then fail the stage.  The markers that
+# were there before the change stay through every iteration (an iteration
+# takes about 15 minutes on this block), so more iterations do not help.
+export ECO_ROUTE_END_ITERATION = 3
 
 # ----------------------------------------------------------------------------
 # Global route

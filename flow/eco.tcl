@@ -139,6 +139,36 @@ proc missed_figures {mode setup_floor hold_floor} {
   return [list $missed "setup $setup ps, hold $hold ps, $electrical slew or capacitance misses"]
 }
 
+# Markers of a detailed-route report, and those among them whose sources
+# name one of the given nets (a dict keyed by net name).  A report that
+# cannot be read, or that holds fewer markers than the router counted, is
+# an error.
+proc markers_on_nets {report nets} {
+  if {![file readable $report]} {
+    utl::error FLW 989 "eco: router report $report cannot be read"
+  }
+  set own 0
+  set total 0
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    incr total
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $nets $name]} {
+        incr own
+        break
+      }
+    }
+  }
+  close $fh
+  if {$total < [drt::detailed_route_num_drvs]} {
+    utl::error FLW 990 "eco: $report lists $total markers, the router counted [drt::detailed_route_num_drvs]"
+  }
+  return [list $own $total]
+}
+
 proc wire_figures {block} {
   set nets 0
   set entries 0
@@ -475,9 +505,17 @@ if {$routed} {
       utl::warn FLW 986 "eco $mode: [expr {[llength $pins] / 2}] pins without an access point (DRT-1231), their nets routed again"
     }
 
+    # The router, started on a finished database, reports markers that
+    # were there before any change (150 to 183 M1 and M2 spacing markers on
+    # run 16's database with nothing changed, runs/eco_trial.rst).  Only
+    # the markers that touch a net routed again count against the repair.
     set violations [drt::detailed_route_num_drvs]
     if {$violations > 0} {
-      utl::error FLW 978 "eco $mode: $violations detailed-route violations left"
+      lassign [markers_on_nets $::env(REPORTS_DIR)/${stem}_drc.rpt $reroute] own total
+      utl::info FLW 988 "eco $mode: $total router markers, $own of them on the [dict size $reroute] nets routed again"
+      if {$own > 0} {
+        utl::error FLW 978 "eco $mode: $own detailed-route violations on the nets routed again"
+      }
     }
   }
   if {![design_is_routed]} {
