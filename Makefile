@@ -259,7 +259,7 @@ endef
 # In run 18 the flow's own view, both corners loaded with the divided
 # clocks' estimated source latency, read -2.9 ps of hold with the port
 # margin and -0.1 ps without it, where sign-off's FF reads +2.95 ps, and
-# the repair that followed could not be routed in time.
+# the repair that followed was stopped in the router's second iteration.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 
 # One session of the routed check: mode, corner, input database, constraints

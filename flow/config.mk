@@ -177,11 +177,12 @@ export SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN  = 1
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN  = 10
-# The routed ECO's detailed route stops after this many iterations; its
-# markers on the nets routed again then fail the stage.  The markers that
-# were there before the change stay through every iteration (an iteration
-# takes about 15 minutes on this block), so more iterations do not help.
-export ECO_ROUTE_END_ITERATION = 3
+# The routed ECO's detailed route stops after this many iterations, or
+# earlier at no marker; its markers on the nets routed again then fail the
+# stage.  On a finished database the router reports markers that were there
+# before the change (136 on run 18's) through its iterations 0 to 2 and
+# cleared them in iteration 3 (runs/eco_trial.rst, trial B, 18 minutes).
+export ECO_ROUTE_END_ITERATION = 6
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -187,7 +187,7 @@ early groups at the tree, and the repairing routed ECO. It started on
 768faee and, after the global-route repair stopped on a bug of
 flow/eco.tcl, went on in the same build from 0ba818c, whose inputs to
 the earlier stages are the same. The routed check started a repair that
-the detailed router could not finish (eco_trial.rst), so the target went
+was stopped in the detailed router's second iteration (eco_trial.rst), so the target went
 on from the router's database. Sign-off passes everything but one
 shift-mode hold endpoint at FF (-4.5 ps, scan_in[7]); its global-route
 row is the func repair session's, with both corners loaded, and its

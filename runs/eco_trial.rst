@@ -122,18 +122,64 @@ With the fill removed as the ECO removes it, trial A read 150 (69 on M1,
 the routed database itself, and on M1 33 more with the fill in place. The
 detailed router had ended its own run with 0 violations, and sign-off's
 drc passes the GDS (0 markers in its windows, outside the rules that
-stock blocks break). Whether the markers are real spacing errors in
-windows that the draws did not judge, or the router's own reading of a
+stock blocks break). This diagnostic was stopped in its second
+iteration; trial B (section 7) shows the router clearing such markers in
+its fourth iteration (iteration 3). Whether they are real spacing errors
+in windows that the draws did not judge, or the router's own reading of a
 database whose pin access it computes afresh, was not settled.
 
-6. What the stage needs next
-----------------------------
+6. Changes after trials A and C
+-------------------------------
 
-- Judge the router by the markers that touch the nets it routes again,
-  not by its whole count: ``-output_drc`` names the nets of each marker,
-  and markers that lie on none of the changed nets were there before.
-- Bound the route at a few iterations, since the markers that were there
-  before do not go away with more.
-- Until then the stage is a check that repairs only where the router
-  leaves no marker, and `make signoff` goes on from the router's database
-  when it fails.
+Commit 591741e counts against the repair only the router's markers that
+touch a net routed again (``markers_on_nets`` reads the router's report;
+in run 16's iteration-5 report of the full route it finds 5 of the 9
+markers on two named nets and 0 of 9 on an unrelated name), and bounds
+the route. Trial A and run 18's own attempt (here trial C) had both been
+stopped before the router's iteration 3.
+
+7. Trial B (commit 591741e) on run 18's routed database
+--------------------------------------------------------
+
+``make eco`` at 12 threads on a copy of run 18's build, whose
+``5_3_fillcell.odb`` is the router's result that run 18's sign-off read
+(31 minutes in all). With the flow's shift sessions choosing the ports'
+reference register as sign-off does, the check finds the endpoint that
+sign-off failed (-4.5 ps in shift at FF):
+
+::
+
+   eco func: setup n/a ps, hold 2.9 ps, 0 slew or capacitance misses: nothing to repair, database unchanged
+   eco func: setup 33.9 ps, hold n/a ps, 0 slew or capacitance misses: nothing to repair, database unchanged
+   eco shift: setup n/a ps, hold -0.0 ps, n/a slew or capacitance misses: repair on the routed database, 106023 routed nets, 10309154 wire entries
+   eco shift: 106023 detailed wires detached, 133882 filler cells removed
+   RSZ: 1 endpoint with hold violations (u_ingress/port_data_q[2] SI, -0.035 ns); 1 hold buffer inserted
+   eco shift: 1 new or resized cells (1 added, 0 resized)
+   eco shift: 2 nets to route again
+   eco shift: 106022 detailed wires attached again
+   detailed route: 136, 136, 136 and 0 violations in iterations 0 to 3 (18 min 14 s, peak 38.9 GB)
+   eco shift: other nets' wires: 105966 kept, 56 changed by the router, 0 lost
+   eco shift: 106024 routed nets, 10309428 wire entries written
+   check_antennas: 0 net and 0 pin violations
+   eco shift: setup n/a ps, hold 2.8 ps, n/a slew or capacitance misses after the routed repair
+   eco shift: setup n/a ps, hold 10.6 ps, n/a slew or capacitance misses: nothing to repair, database unchanged
+   eco func: setup 34.0 ps, hold n/a ps, 0 slew or capacitance misses: nothing to repair, database unchanged
+
+The figures before and after:
+
+================================  ===================  ===================
+figure                            before (run 18)      after trial B
+================================  ===================  ===================
+routed signal nets                106,023              106,024
+wire entries                      10,309,154           10,309,428
+other nets' wires                 n/a                  105,966 kept, 56 changed, 0 lost
+router markers at the end         0 (its own route)    0
+hold, shift, FF (flow's view)     -0.03 ps             +2.8 ps
+hold, shift, SS (flow's view)     +10.7 ps             +10.6 ps
+setup, func, SS                   +33.9 ps             +34.0 ps
+hold, func, FF                    +2.9 ps              +2.9 ps
+================================  ===================  ===================
+
+This is the first routed repair of the project that ends with no router
+marker and every other net's wire kept. What sign-off reads on the
+repaired database is in section 8.

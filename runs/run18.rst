@@ -134,10 +134,13 @@ chooses it before the switch, as sign-off does, and the check then reads
 -0.03 ps. The other 4.5 ps lie between the routed check's extraction and
 sign-off's own, and were not traced further.
 
-The ECO's route problem is in eco_trial.rst: the detailed router, started
-on a finished database, reports about 140 to 150 M1 and M2 spacing
-violations in its first iteration whether or not anything was changed,
-and does not remove them.
+Run 18's own ECO attempt was stopped in the router's second iteration
+with 137 markers. The router, started on a finished database, reports
+such markers whether or not anything was changed, and in trial B on a
+copy of run 18's database (commit 591741e, eco_trial.rst section 7) it
+cleared them in its fourth iteration: that trial repaired the shift-mode
+endpoint with one hold buffer, 0 router markers at the end and every
+other wire kept.
 
 5. Own checks
 -------------
@@ -180,7 +183,8 @@ RTL); the target's own record check had passed against the earlier file.
 
 - Release 1.1 is not signed off: this run is SIGNOFF FAIL on one endpoint,
   and no `signoff run --release` was made.
-- The routed ECO has not completed on a database with a real miss
-  (eco_trial.rst).
+- The routed ECO completed on a copy of run 18's database (trial B), not
+  inside a `make signoff`; sign-off on the repaired database is in
+  eco_trial.rst section 8.
 - The flow changes of bf35391 (port reference in shift, port margin 25 ps)
   have not been through a run.

@@ -192,16 +192,18 @@ signoff/pending is empty):
   release 1.0 -79.2 ps), from clk_dfe configuration registers into the
   gated branch of tracker beam 2, which arrives 32 to 45 ps after
   clk_trk's mean. No fix yet.
-- The routed ECO stage repairs on the routed database (detached and
-  re-attached wires, legalized new cells, only changed nets routed), but
-  the detailed router, started on a finished database, reports about 140
-  to 150 M1 and M2 spacing markers even with nothing changed and does not
-  clear them, so no repair has yet been routed to the end
-  ([runs/eco_trial.rst](runs/eco_trial.rst)). The routed check itself now
-  judges one corner a session from sign-off's constraints; on run 18 it
-  finds nothing to repair, as sign-off finds nothing in func, but it does
-  not see the shift miss (+2.9 ps against -4.5 ps; -0.03 ps with
-  `bf35391`).
+- The routed ECO stage has repaired a real miss once, outside a
+  `make signoff`: on a copy of run 18's routed database (trial B of
+  [runs/eco_trial.rst](runs/eco_trial.rst)) it found the shift-mode
+  endpoint that sign-off failed, added one hold buffer, routed the 2
+  changed nets with 0 router markers at the end, kept 105,966 other wires
+  (56 changed by the router, 0 lost) and read +2.8 ps after. The router
+  reports about 136 to 183 markers on a finished database in its first
+  three iterations even with nothing changed, and clears them in the
+  fourth; the stage now counts only markers on the nets it routes again.
+  No `make signoff` has yet run the repairing stage to the end, and the
+  routed check's extraction reads that port path about 4.5 ps better than
+  sign-off (not traced).
 - Unit assertions of mutant survivors 101 to 103 reach signoff's mutant
   runs only through checker modules on functional nets, which were not
   adopted ([runs/mutants.rst](runs/mutants.rst), section 6).
