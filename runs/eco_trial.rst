@@ -183,3 +183,23 @@ hold, func, FF                    +2.9 ps              +2.9 ps
 This is the first routed repair of the project that ends with no router
 marker and every other net's wire kept. What sign-off reads on the
 repaired database is in section 8.
+
+8. Sign-off on trial B's database
+---------------------------------
+
+The final stage (``do-finish``: fill and final report) ran on trial B's
+database in the same copy, and then ``signoff run --only slack`` (its own
+extraction, one corner a session, both modes)::
+
+   PASS  slack        42 of 42 items passed, 180 s
+   figures: period_ns=0.8138 setup_slack_ns=0.033954 hold_slack_ns=0.001944
+
+Hold reads +12.1 / +6.6 / +2.8 ps in func and +10.6 / +6.6 / +1.9 ps in
+shift at SS / TT / FF; the worst shift endpoint at FF is now sc_set[3]
+into u_section_ctrl/arriving_set[3] (+1.9 ps), and the repaired
+scan_in[7] path is no longer the worst. Setup at SS reads +34.0 ps.
+
+Only the slack check was run on this database: no GDS, views, full
+sign-off or own checks, so it is not a release run. It shows that run
+18's one sign-off miss is repaired by the routed ECO stage without
+touching the rest of the layout.

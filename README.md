@@ -197,7 +197,9 @@ signoff/pending is empty):
   [runs/eco_trial.rst](runs/eco_trial.rst)) it found the shift-mode
   endpoint that sign-off failed, added one hold buffer, routed the 2
   changed nets with 0 router markers at the end, kept 105,966 other wires
-  (56 changed by the router, 0 lost) and read +2.8 ps after. The router
+  (56 changed by the router, 0 lost) and read +2.8 ps after; `signoff
+  run --only slack` on the repaired database passes (42 of 42, worst hold
+  +1.9 ps). The router
   reports about 136 to 183 markers on a finished database in its first
   three iterations even with nothing changed, and clears them in the
   fourth; the stage now counts only markers on the nets it routes again.
