@@ -68,9 +68,12 @@ module ulbf
   logic                  seq_first;
   logic                  seq_long;
   logic [NB-1:0]         seq_run;
+  logic [NB-1:0]         seq_running;
   logic [NB-1:0]         seq_start;
   logic [NB-1:0]         seq_flush;
   logic [NB-1:0][3:0]    seq_set;
+  logic [NB-1:0][15:0]   start_mu;
+  logic [NB-1:0][31:0]   start_inc;
   logic                  out_toggle;
   logic                  out_first;
   logic                  out_long;
@@ -174,15 +177,20 @@ module ulbf
     .arriving_beam   (arriving_beam),
     .arriving_set    (arriving_set),
     .beam_enable     (cfg_beam_enable),
+    .mu_init         (cfg_mu_init),
+    .inc_init        (cfg_inc_init),
     .seq_phase       (seq_phase),
     .seq_valid       (seq_valid),
     .seq_antenna     (seq_antenna),
     .seq_first       (seq_first),
     .seq_long        (seq_long),
     .seq_run         (seq_run),
+    .seq_running     (seq_running),
     .seq_start       (seq_start),
     .seq_flush       (seq_flush),
     .seq_set         (seq_set),
+    .start_mu        (start_mu),
+    .start_inc       (start_inc),
     .out_toggle      (out_toggle),
     .out_first       (out_first),
     .out_long        (out_long),
@@ -218,6 +226,7 @@ module ulbf
       .seq_phase    (seq_phase),
       .seq_valid    (seq_valid),
       .seq_run      (seq_run[beam] | seq_flush[beam]),
+      .seq_active   (seq_running[beam] | seq_flush[beam]),
       .seq_set      (seq_set[beam]),
       .weight_word  (weight_word[beam]),
       .parity_error (parity_error[beam]),
@@ -261,8 +270,8 @@ module ulbf
     .out_start      (out_start),
     .out_flush      (out_flush),
     .mac_sample     (mac_sample),
-    .cfg_mu_init    (cfg_mu_init),
-    .cfg_inc_init   (cfg_inc_init),
+    .start_mu       (start_mu),
+    .start_inc      (start_inc),
     .loop_mu        (loop_mu),
     .loop_inc       (loop_inc),
     .trk_out_valid  (trk_out_valid),
@@ -295,8 +304,8 @@ module ulbf
     .cfg_kp_freq     (cfg_kp_freq),
     .cfg_ki_freq     (cfg_ki_freq),
     .cfg_threshold   (cfg_threshold),
-    .cfg_mu_init     (cfg_mu_init),
-    .cfg_inc_init    (cfg_inc_init),
+    .start_mu        (start_mu),
+    .start_inc       (start_inc),
     .loop_mu         (loop_mu),
     .loop_inc        (loop_inc),
     .loop_peak       (loop_peak),

@@ -22,6 +22,8 @@ module ulbf_ingress
 
   // Configuration, clk_dfe
   input  logic [ULBF_BEAMS-1:0]      beam_enable,
+  input  logic [ULBF_BEAMS-1:0][15:0] mu_init,
+  input  logic [ULBF_BEAMS-1:0][31:0] inc_init,
 
   // Sequencer, clk_dfe
   output logic [3:0]                 seq_phase,
@@ -30,9 +32,12 @@ module ulbf_ingress
   output logic                       seq_first,
   output logic                       seq_long,
   output logic [ULBF_BEAMS-1:0]      seq_run,
+  output logic [ULBF_BEAMS-1:0]      seq_running,
   output logic [ULBF_BEAMS-1:0]      seq_start,
   output logic [ULBF_BEAMS-1:0]      seq_flush,
   output logic [ULBF_BEAMS-1:0][3:0] seq_set,
+  output logic [ULBF_BEAMS-1:0][15:0] start_mu,
+  output logic [ULBF_BEAMS-1:0][31:0] start_inc,
 
   // Flags of the previous frame's sample
   output logic                       out_toggle,
@@ -141,6 +146,8 @@ module ulbf_ingress
   logic [NB-1:0]        seq_start_q;
   logic [NB-1:0]        seq_flush_q;
   logic [19:0]          seq_antenna_q;
+  logic [NB-1:0][15:0]  start_mu_q;
+  logic [NB-1:0][31:0]  start_inc_q;
 
   // --------------------------------------------------------------------------
   // Frame counter
@@ -271,6 +278,18 @@ module ulbf_ingress
       end
     end
 
+    // The tracker and the loop filter both start from this one copy, so a
+    // write of MU_INIT or INC_INIT after the start waits for the next one.
+    always_ff @(posedge dfe_clock) begin
+      if (dfe_reset) begin
+        start_mu_q[beam]  <= '0;
+        start_inc_q[beam] <= '0;
+      end else if (frame_end && sample_first && beam_enable[beam] && !running_q[beam]) begin
+        start_mu_q[beam]  <= mu_init[beam];
+        start_inc_q[beam] <= inc_init[beam];
+      end
+    end
+
   end
 
   // --------------------------------------------------------------------------
@@ -351,8 +370,11 @@ module ulbf_ingress
   assign seq_first   = seq_first_q;
   assign seq_long    = symbol_long_q;
   assign seq_run     = seq_run_q;
+  assign seq_running = running_q;
   assign seq_start   = seq_start_q;
   assign seq_flush   = seq_flush_q;
   assign seq_set     = symbol_set_q;
+  assign start_mu    = start_mu_q;
+  assign start_inc   = start_inc_q;
 
 endmodule

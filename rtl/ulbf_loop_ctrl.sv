@@ -25,8 +25,10 @@ module ulbf_loop_ctrl
   input  logic [ULBF_BEAMS-1:0][3:0]           cfg_kp_freq,
   input  logic [ULBF_BEAMS-1:0][3:0]           cfg_ki_freq,
   input  logic [ULBF_BEAMS-1:0][31:0]          cfg_threshold,
-  input  logic [ULBF_BEAMS-1:0][15:0]          cfg_mu_init,
-  input  logic [ULBF_BEAMS-1:0][31:0]          cfg_inc_init,
+
+  // Words of the beam's start, clk_dfe
+  input  logic [ULBF_BEAMS-1:0][15:0]          start_mu,
+  input  logic [ULBF_BEAMS-1:0][31:0]          start_inc,
 
   // Loop words and status
   output logic [ULBF_BEAMS-1:0][15:0]          loop_mu,
@@ -381,9 +383,9 @@ module ulbf_loop_ctrl
         integral_freq_q <= '0;
         inc_q           <= '0;
       end else if (start_now[beam]) begin
-        mu_q            <= cfg_mu_init[beam];
-        integral_freq_q <= cfg_inc_init[beam];
-        inc_q           <= cfg_inc_init[beam];
+        mu_q            <= start_mu[beam];
+        integral_freq_q <= start_inc[beam];
+        inc_q           <= start_inc[beam];
       end else if (write_beam[beam]) begin
         mu_q            <= mu_next;
         integral_freq_q <= integral_freq_next;
@@ -397,7 +399,7 @@ module ulbf_loop_ctrl
       if (io_reset) begin
         integral_timing_q <= '0;
       end else if (start_now[beam] && !queued[beam]) begin
-        integral_timing_q <= cfg_mu_init[beam];
+        integral_timing_q <= start_mu[beam];
       end else if (late_start[beam]) begin
         integral_timing_q <= mu_q;
       end else if (write_beam[beam]) begin

@@ -19,8 +19,8 @@ module ulbf_tracker
   input  logic [ULBF_BEAMS-1:0][31:0]          mac_sample,
 
   // Tracking words
-  input  logic [ULBF_BEAMS-1:0][15:0]          cfg_mu_init,
-  input  logic [ULBF_BEAMS-1:0][31:0]          cfg_inc_init,
+  input  logic [ULBF_BEAMS-1:0][15:0]          start_mu,
+  input  logic [ULBF_BEAMS-1:0][31:0]          start_inc,
   input  logic [ULBF_BEAMS-1:0][15:0]          loop_mu,
   input  logic [ULBF_BEAMS-1:0][31:0]          loop_inc,
 
@@ -179,8 +179,8 @@ module ulbf_tracker
       slot_phase          = slot_phase          | ({32{slot_hit[b]}} & phase[b]);
       slot_loop_mu        = slot_loop_mu        | ({16{slot_hit[b]}} & loop_mu[b]);
       slot_loop_increment = slot_loop_increment | ({32{slot_hit[b]}} & loop_inc[b]);
-      slot_mu_init        = slot_mu_init        | ({16{slot_hit[b]}} & cfg_mu_init[b]);
-      slot_increment_init = slot_increment_init | ({32{slot_hit[b]}} & cfg_inc_init[b]);
+      slot_mu_init        = slot_mu_init        | ({16{slot_hit[b]}} & start_mu[b]);
+      slot_increment_init = slot_increment_init | ({32{slot_hit[b]}} & start_inc[b]);
       slot_active         = slot_active         | (slot_hit[b] & captured_active[b]);
       slot_start          = slot_start          | (slot_hit[b] & captured_start[b]);
     end

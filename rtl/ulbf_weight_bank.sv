@@ -12,6 +12,7 @@ module ulbf_weight_bank
   input  logic [3:0]  seq_phase,
   input  logic        seq_valid,
   input  logic        seq_run,
+  input  logic        seq_active,
   input  logic [3:0]  seq_set,
 
   // Weights to the MAC
@@ -53,11 +54,12 @@ module ulbf_weight_bank
   // Address stage
   // --------------------------------------------------------------------------
 
-  // The MAC reads in phases 0 to 7 of a frame that the beam computes, and
-  // only from the bank that the sample selects (the active bank).
+  // The MAC reads in phases 0 to 7 of a frame that the beam computes. The
+  // bank that the running symbol selects stays closed to APB through frames
+  // without a sample too, so every sample of a symbol uses one set.
   assign computes      = seq_valid & seq_run;
   assign mac_read      = computes & ~seq_phase[3];
-  assign access_active = computes & (seq_set[3] == wb_bank);
+  assign access_active = seq_active & (seq_set[3] == wb_bank);
 
   always_ff @(posedge dfe_clock) begin
     if (dfe_reset) begin
