@@ -20,11 +20,12 @@ set limit   3.0
 set pitch   50.0
 set pad     16.0
 
-# M8 and M9 carry no resistance in the platform.  Sign-off takes 0.01 (kohm
-# per um at minimum width) for both, so the same value is used here.
+# The platform's RC settings give M8 and M9 no resistance. Both drop runs
+# of the flow take the platform's extraction rules for them (8.4e-3 and
+# 8.9e-3 kohm per um at 40 nm width). Sign-off's IR check reads its own.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01 -capacitance 0
-set_layer_rc -layer M9 -resistance 0.01 -capacitance 0
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
 # ----------------------------------------------------------------------------
 # Macro powers

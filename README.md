@@ -180,7 +180,7 @@ Closed for release 1.1 on main and shown by run 18 (not yet released):
 
 Open (each is also in [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst) or [runs/](runs/README.rst);
-signoff/pending is empty):
+the first two stand in signoff/pending with run 18's figures):
 
 - Release 1.1 is not signed off. Run 18 misses hold in shift mode at FF
   by 4.5 ps on one port endpoint (scan_in[7] into
