@@ -40,7 +40,7 @@ neighbours' clk_dfe. The block's insertion delay is 350 ps to its clk_dfe
 registers and 420 ps to its clk_trk and clk_io registers, at the slow corner,
 to match the neighbours. clk_trk and clk_io are made inside the block.
 
-The following table gives the mean insertion reached on run 14 with
+The following table gives the mean insertion of release 1.0 (run 14) with
 extracted parasitics: at SS from the project's skew script (data
 registers), and at FF from signoff's clocks check (its mean clock
 arrival). The bands apply at SS.
@@ -165,8 +165,7 @@ threshold chosen from PEAK readings should allow for that spread.
 MU_INIT still gives mu at a beam's start (0 for nominal timing), MU_SAT
 still flags a saturated timing step, and new words still apply at symbol
 index 48 of the next symbol. The ports and registers are those of release
-1.0. The netlist of release 1.1 has not been built, so the timing, scan
-and power figures in these notes are those of release 1.0.
+1.0.
 
 5. Test
 =======
@@ -200,15 +199,15 @@ section 2.3 (Modes), func and shift. A capture cycle (``test_mode`` 1,
 5.2 Chains
 ----------
 
-Every flip-flop except those of the synchronizers is a scan flop (9,787 in
-release 1.0, 9,723 in run 18 of release 1.1), and each chain holds the
-flops of one clock tree. The scan flops have no asynchronous set or reset.
-The kit's scan flop (SDFH) drives only QN, so every flop inverts the bit
-that it passes on, and a chain of odd length delivers the inverse of its
-input at ``scan_out``. The chains are stitched by location at global
-placement, so their order and lengths follow each run; those of release
-1.0 (run 14) and of run 18 (release 1.1 RTL) are listed in the following
-table.
+Every flip-flop except those of the synchronizers is a scan flop, and each
+chain holds the flops of one clock tree. The scan flops have no
+asynchronous set or reset. The kit's scan flop (SDFH) drives only QN, so
+every flop inverts the bit that it passes on, and a chain of odd length
+delivers the inverse of its input at ``scan_out``. The chains are
+stitched by location at global placement, so their order and lengths
+follow each run. The following table lists the chains of release 1.0
+(run 14, 9,787 scan flops) and of run 18 on the release 1.1 RTL (9,723
+scan flops).
 
 =====  ===============================  ========  ======  ========  ========  ========
 chain  ports                            clock     flops   inverted  clock     flops
@@ -264,7 +263,7 @@ Hold between the trees in shift mode is listed by tree pair in the crossing
 table, section 3 (Shift mode). The shift simulation of the final netlist
 fills every chain with a pseudo-random sequence, shifts fixed patterns
 through it and checks each ``scan_out`` at the chain's recorded length and
-inversion. On release 1.0 it passed in 3,564 scan_clk cycles.
+inversion. It passed on release 1.0 (run 14) in 3,564 scan_clk cycles.
 
 6. Hand-off views
 =================
@@ -318,21 +317,21 @@ a removed arc and an unfinished session. Both are among the own checks of
 7. Power
 ========
 
-On the sustained workload at SS the block draws 120.0 mW, 91.2 mW of it in
-the macros. The macro figure comes from the fakeram models' typical-only
-Liberty on the workload's activity (4.9 mW a weight macro, 4.3 mW each
-other macro) and is an estimate. It is over twice the specification's
-assumption of 1.5 mW per 64x21 and 2.5 mW per larger macro (42 mW in
-all), so the drop below is pessimistic against that assumption. With
-each rail fed at points across 16 um pads on a 50 um pitch, the static
-drop at SS is 1.73% on VDD (10.9 mV) and 1.30% on VSS (8.2 mV), both at
-weight macros (run 14). That is 58% and 43% of the block's 3%
+On the sustained workload at SS, release 1.0 (run 14) draws 120.0 mW,
+91.2 mW of it in the macros. The macro figure comes from the fakeram
+models' typical-only Liberty on the workload's activity (4.9 mW a weight
+macro, 4.3 mW each other macro) and is an estimate. It is over twice the
+specification's assumption of 1.5 mW per 64x21 and 2.5 mW per larger
+macro (42 mW in all), so the drop below is pessimistic against that
+assumption. With each rail fed at points across 16 um pads on a 50 um
+pitch, the static drop at SS is 1.73% on VDD (10.9 mV) and 1.30% on VSS
+(8.2 mV), both at weight macros. That is 58% and 43% of the block's 3%
 limit; the drop of the chip's own grid comes on top.
 
 8. Open items
 =============
 
-The following are open on the release database (run 14):
+The following are open on the database of release 1.0 (run 14):
 
 - The Liberty models have no arcs for the ports on clk_io, and some
   arcs are up to 24 ps optimistic against the database (section 6).

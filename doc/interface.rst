@@ -55,8 +55,8 @@ apb_pslverr      out   1       pclk
 Both streams follow AXI4-Stream: a transfer happens on a clk_io rising edge
 with TVALID and TREADY both 1, and the master holds TVALID and the data until
 the transfer. The antenna source may present transfers back to back. The
-sustained rate is 2 transfers in every 5 clk_io cycles, and ``ant_tready`` is
-1 at that rate except in reset.
+source sends at most 2 transfers in any 5 consecutive clk_io cycles, and
+``ant_tready`` is 1 at that rate except in reset.
 
 2. Clock phase at the boundary
 ==============================
@@ -72,9 +72,8 @@ must use the same rule, so the stream ports are timed against one clk_io.
 
 The APB port is APB3 with wait states: PREADY stays 0 until the access ends.
 Every register except ID lives on clk_dfe, so an access to it crosses to the
-datapath and back and takes about five pclk cycles. Registers are 32 bits
-wide. Bits not listed read 0 and ignore writes. A write to a read-only
-register is ignored without an error.
+datapath and back. Registers are 32 bits wide. Bits not listed read 0 and
+ignore writes. A write to a read-only register is ignored without an error.
 
 The register map is given in the following table. ``b`` is the beam, 0 to 3;
 the per-beam registers of a beam at or above ULBF_BEAMS give PSLVERR.
@@ -83,7 +82,9 @@ the per-beam registers of a beam at or above ULBF_BEAMS give PSLVERR.
 address             name         type  reset    fields
 =================== ============ ===== ======== ===================================
 0x000               ID           RO    ULBF     32'h554C_4246
-0x004               CTRL         RW    0        [3:0] BEAM_ENABLE
+0x004               CTRL         RW    0        [3:0] BEAM_ENABLE (at
+                                                ULBF_BEAMS = 3, bit 3 reads 0
+                                                and ignores writes)
 0x008               STATUS       W1C   0        [0] DIV_MISMATCH, [1] MARK_EARLY,
                                                 [2] MARK_MISSING, [7:4] PARITY,
                                                 [11:8] MU_SAT, [15:12] OVERFLOW
@@ -96,7 +97,8 @@ address             name         type  reset    fields
 0x110 + 0x20 b      MU           RO    0        [31:0] loop word mu, sign-extended
 0x114 + 0x20 b      INC          RO    0        [31:0] loop word inc
 0x118 + 0x20 b      PEAK         RO    0        [31:0] last window's peak magnitude
-0x11C + 0x20 b      SET          RO    0        [3:0] selection of the current sample
+0x11C + 0x20 b      SET          RO    0        [3:0] selection of the current
+                                                symbol, also of a stopped beam
 0x800 to 0xFFC      WEIGHT       RW    kept     [20:0] weight word, see below
 =================== ============ ===== ======== ===================================
 
@@ -128,7 +130,27 @@ the bank and ``apb_paddr[7:2]`` as the word (set * 8 + antenna). Reads return
 the 21-bit word in [20:0].
 
 Any access other than to ID ends with PSLVERR (and read data 0) while the
-datapath is in reset, and an unmapped address ends with PSLVERR.
+datapath is in reset, and an unmapped address ends with PSLVERR. Section 3.1
+of the block specification gives the windows around ``rst_n`` in which
+either outcome can occur.
+
+The length of an access is given in the following table, in pclk edges after
+the edge that samples its setup phase, with pclk at 100 MHz and clk_dfe at
+1228.8 MHz. An access begun in APB reset has its setup phase sampled before
+the bridge leaves reset, up to the third pclk edge after ``presetn`` rises.
+
+=================================  ==================================================
+access                             ends on
+=================================  ==================================================
+ID, unmapped or datapath in reset  edge 2 (one wait state)
+any other register                 edge 5 (four wait states)
+begun in APB reset                 the ninth pclk edge after ``presetn`` rises (the
+                                   sixth for the first row)
+=================================  ==================================================
+
+Accesses back to back take no longer, and an access in flight at a ``rst_n``
+edge ends by edge 5. A reset edge that meets a synchronizer's clock edge can
+add one edge to these figures (block specification, section 3.1).
 
 4. Ordering and contention
 ==========================
@@ -141,10 +163,9 @@ case                                      outcome
 ========================================= =========================================================
 APB weight access and the MAC on one      The access executes in one clk_dfe cycle. If the addressed
 macro                                     bank is the active bank of its beam in that cycle (the beam
-                                          computes the current sample, including a flush sample, and
-                                          the sample's selection names that bank), it is dropped with
-                                          PSLVERR: no write, read data 0. Otherwise it executes; the
-                                          MAC never reads a bank that is not active.
+                                          runs and its current symbol selects that bank), it is
+                                          dropped with PSLVERR: no write, read data 0. Otherwise it
+                                          executes; the MAC never reads a bank that is not active.
 set swap and APB access to the bank       The swap happens when the symbol's first sample is taken at
 being selected                            the head capture. An access that executes before it reaches
                                           the bank; one after it gets PSLVERR. Which comes first is
@@ -161,9 +182,11 @@ CTRL enable write and a symbol start      Sampled when the first sample is taken
 early, late or missing symbol marks       Section 4.1 of the block specification (MARK_EARLY,
                                           MARK_MISSING).
 FIFO full                                 ``ant_tready`` is 0 until an entry is free. No sample is lost.
-output backpressure                       Each beam buffers 4 beats. A beat that completes while its
-                                          beam's buffer is full is dropped whole, and OVERFLOW is set.
-                                          Beats are never split or reordered within a beam.
+output backpressure                       A two-beat output register follows the arbiter, which
+                                          chooses round-robin as a beat enters it. A beat is dropped
+                                          when its beam's 4-beat FIFO is full. It is dropped whole,
+                                          and OVERFLOW is set. Beats are never split or reordered
+                                          within a beam.
 div_sync outside reset                    Ignored; DIV_MISMATCH is set if it disagrees with the
                                           running phase. A pulse in the 10 clk_dfe cycles after
                                           ``rst_n`` rises has no defined outcome: it may still load

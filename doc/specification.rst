@@ -137,7 +137,9 @@ left reset earlier.
 ``ant_tready`` and ``sc_ready`` are the clk_io reset gated into their logic
 without a register, so they are 0 in the cycle before the first edge at which
 the clk_io logic is in reset. No transfer is accepted on an edge at which the
-logic behind the port is in reset.
+logic behind the port is in reset. After ``rst_n`` rises, both are 1 from the
+clk_io edge that releases the clk_io reset, more than 4 and at most 8 clk_dfe
+cycles after the rise.
 
 A reset by ``rst_n`` alone clears:
 
@@ -147,18 +149,44 @@ A reset by ``rst_n`` alone clears:
   yet sent are lost);
 * the configuration and status registers, which live in clk_dfe.
 
-The weight macros keep their contents. The pclk side keeps running: an APB
+The weight macros keep their contents. The pclk side keeps running, and the
+APB bridge sees the datapath reset through its own two-stage synchronizer. An
 access that needs the datapath (every register but ID) and that is in flight
-when ``rst_n`` is asserted, or starts while the datapath is in reset, ends
-with PREADY and PSLVERR. An interrupted write may or may not have reached its
-word.
+when the bridge sees the reset, or starts while it does, ends with PREADY and
+PSLVERR. An interrupted write may or may not have reached its word.
+
+Because the clk_dfe reset reaches the bridge late, the outcome is free in two
+windows, which are given in the following table. An access that ends before
+the first window is not affected by the reset, and one that ends after it,
+until ``rst_n`` rises, ends with PSLVERR. An access whose setup phase is
+sampled before the second window ends with PSLVERR, and one sampled after it
+is served.
+
+================================  ===================================================
+event                             window in which the outcome is free
+================================  ===================================================
+``rst_n`` falls                   the access ends more than 3 clk_dfe plus 3 pclk
+                                  cycles and at most 7 clk_dfe plus 3 pclk cycles
+                                  after the fall (32.4 to 35.7 ns)
+``rst_n`` rises                   the setup phase is sampled more than 5 clk_dfe plus
+                                  1 pclk cycles and at most 9 clk_dfe plus 1 pclk
+                                  cycles after the rise (14.1 to 17.3 ns)
+================================  ===================================================
+
+The counts of this section and of section 3.2 take each synchronizer to see
+a change on the first edge of its clock after the change. A change that meets
+that edge can be seen one cycle later, which moves the end of a window out by
+one cycle of that clock.
 
 3.2 APB reset
 -------------
 
 ``presetn`` is active low. It passes one reset synchronizer on pclk and one
-plain flip-flop, so the bridge leaves reset on the third pclk edge after
-``presetn`` rises. An access begun before then waits with PREADY low and is
+plain flip-flop, so the bridge enters reset on the first pclk edge after
+``presetn`` falls and leaves it on the third pclk edge after ``presetn``
+rises. PREADY is 0 from the second pclk edge after the fall, so an access can
+still complete on the first two edges and on no later one until the bridge
+leaves reset. An access begun before then waits with PREADY low and is
 served from then on, and the datapath state at that point decides whether it
 ends with PSLVERR. A reset by ``presetn`` alone returns the APB bridge to idle.
 The datapath and its registers keep their state. A request that the datapath
@@ -194,10 +222,10 @@ least its own minimum length.
 ------------------------------
 
 A transfer happens on a clk_io edge with ``ant_tvalid`` and ``ant_tready``
-both 1. The sustained rate is 2 transfers in every 5 clk_io cycles, and
-transfers may be adjacent. ``ant_tready`` is 0 in reset and while the FIFO
-entries and a sample in the port register number 4, so the port register
-always finds an entry free on the next edge. Each transfer is registered at the port and written into the 4-entry
+both 1. The source sends at most 2 transfers in any 5 consecutive clk_io
+cycles, and transfers may be adjacent. ``ant_tready`` is 0 in reset and
+while the FIFO entries and a sample in the port register number 4, so the
+port register always finds an entry free on the next edge. Each transfer is registered at the port and written into the 4-entry
 FIFO on the next clk_io edge. With each sample the FIFO entry keeps
 ``ant_tuser`` and the pending set selection of every beam, including a
 section-control transfer accepted on the same edge as the sample (section
@@ -280,9 +308,11 @@ in bit 20. A word has correct parity when the exclusive OR of its 21 bits is
 zero. A parity error sets the beam's sticky PARITY bit, and the word is still
 used.
 
-The bank that the beam's current sample selects is the active bank. APB
-accesses reach a weight macro only when it is not the active bank (section 6
-of the interface specification gives the outcomes).
+While a beam runs, the bank that its current symbol selects is active from
+the symbol's first sample until the next symbol's first sample or the flush,
+frames without a sample included. APB accesses reach a weight macro only when
+it is not the active bank (interface specification, section 4, gives the
+outcomes).
 
 4.4 Multiply-accumulate
 -----------------------
@@ -558,9 +588,10 @@ symbol's first sample starts a beat.
 ``beam_tuser[1:0]`` is the beam, and ``beam_tlast`` marks the beat that holds
 the symbol's last sample (beat 548 of a short symbol, 580 of a long one). If a
 symbol has an odd number of samples (it ended early), its last beat carries 0
-in the upper sample. Each beam has a 4-beat FIFO, and the beams are served
-round-robin. When a beat completes while its beam's FIFO is full, the new beat
-is dropped whole and the beam's sticky OVERFLOW bit is set.
+in the upper sample. A two-beat output register follows the arbiter, which
+chooses round-robin as a beat enters it. A beat is dropped when its beam's
+4-beat FIFO is full. It is dropped whole, and the beam's sticky OVERFLOW bit
+is set.
 
 5. Latency
 ==========

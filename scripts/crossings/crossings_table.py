@@ -210,7 +210,7 @@ def write(arguments, figures, functional, shift, bounds, exceptions, derates, cr
                       "loaded, propagated clocks and on-chip variation. The corners are listed in the following",
                       "table.")
     rows = []
-    for corner, label in (("slow", "0.63 V, 100 C"), ("fast", "0.77 V, 25 C")):
+    for corner, label in (("slow", "0.63 V, 100 C"), ("fast", "0.77 V, 0 C")):
         cells = [name for name in libraries[corner] if name.startswith("asap7sc7p5t")]
         macros = [name.removesuffix(".lib") for name in libraries[corner] if not name.startswith("asap7sc7p5t")]
         rows.append([CORNER_NAME[corner], label, f"{len(cells)} NLDM files, LVT, RVT and SLVT", ", ".join(macros)])
