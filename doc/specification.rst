@@ -737,7 +737,9 @@ The grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps,
 which are the block's supply pins. Extra M5 straps cross every macro's M4 supply
 pins. The early drop run with the macro powers alone (1.5 mW per 64 x 21
 and 2.5 mW per larger macro), fed at points across 16 um pads on a 50 um
-pitch per rail, gives 1.17% on VDD and 2.05% on VSS against the limit of 3%.
+pitch per rail, with M8 and M9 at the resistance of the kit's extraction
+rules, gives 1.40% on VDD and 1.62% on VSS against the limit of 3% (placed
+database of run 19).
 
 8. Unit interfaces
 ==================
