@@ -17,6 +17,11 @@ module ulbf_tb;
   localparam int    BEAM_CLEAR_CYCLES     = 16;
   localparam int    DRAIN_IDLE_IO_CYCLES  = 400;
   localparam int    SWAP_BOUND_CYCLES     = 40;
+  localparam int    START_TAKEN_CYCLES    = 20;   // a mark into an empty FIFO is taken within 17
+  localparam int    PAUSE_PERIODS         = 10;
+  localparam int    PAUSE_TRIALS          = 16;
+  localparam int    RACE_TRIALS           = 30;
+  localparam int    RACE_SAMPLES          = 64;
   localparam int    MATCH_LOOKAHEAD       = 256;
   localparam int    BUFFER_SLOTS          = 5;
   localparam int    PORT_HELD_BEATS       = 3;
@@ -188,6 +193,7 @@ module ulbf_tb;
 
   typedef struct {
     logic [63:0] data;
+    logic [63:0] race_data;
     bit          last;
     bit          known;
     realtime     t_first;
@@ -241,11 +247,25 @@ module ulbf_tb;
   logic [31:0] inc_use       [4];
   bit          half_valid    [4];
   logic [31:0] half_word     [4];
+  logic [31:0] half_race     [4];
   bit          half_known    [4];
   realtime     half_time     [4];
   int          half_index    [4];
   int          half_sym      [4];
   ref_beat_t   skeleton      [4][$];
+
+  // A start that an MU_INIT or INC_INIT write may still reach. The written
+  // words give a second reference, and every beat of the start must follow
+  // one of the two.
+  bit          race_armed    [4];
+  logic [15:0] race_mu       [4];
+  logic [31:0] race_inc      [4];
+  logic [31:0] race_phase    [4];
+  int          race_choice   [4];
+
+  localparam int WORDS_OPEN  = 0;
+  localparam int WORDS_START = 1;
+  localparam int WORDS_RACE  = 2;
 
   bit          reference_data = 1'b0;
 
@@ -262,6 +282,8 @@ module ulbf_tb;
       running[b]         = 1'b0;
       current_valid[b]   = 1'b0;
       half_valid[b]      = 1'b0;
+      race_armed[b]      = 1'b0;
+      race_choice[b]     = WORDS_OPEN;
       skeleton[b].delete();
     end
   endfunction
@@ -277,34 +299,47 @@ module ulbf_tb;
     mu_use[b]        = mu_init_shadow[b];
     inc_use[b]       = inc_init_shadow[b];
     loop_static[b]   = !loop_shadow[b][0];
+
+    // Without a racing write both references are the same
+    if (!race_armed[b]) begin
+      race_mu[b]  = mu_use[b];
+      race_inc[b] = inc_use[b];
+    end
+    race_armed[b]  = 1'b0;
+    race_phase[b]  = '0;
+    race_choice[b] = WORDS_OPEN;
   endfunction
 
-  function automatic void send_sample_word(int b, logic [31:0] z, bit known, bit last, realtime t);
+  function automatic void send_sample_word(int b, logic [31:0] z, logic [31:0] z_race, bit known, bit last,
+                                          realtime t);
     ref_beat_t beat;
 
     if (!half_valid[b]) begin
       if (!last) begin
         half_valid[b] = 1'b1;
         half_word[b]  = z;
+        half_race[b]  = z_race;
         half_known[b] = known;
         half_time[b]  = current_time[b];
         half_index[b] = current_index[b];
         half_sym[b]   = current_sym[b];
         return;
       end
-      beat.data    = {32'h0, z};
-      beat.known   = known;
-      beat.t_first = current_time[b];
-      beat.index   = current_index[b];
-      beat.symbol  = current_sym[b];
-      beat.samples = 1;
+      beat.data      = {32'h0, z};
+      beat.race_data = {32'h0, z_race};
+      beat.known     = known;
+      beat.t_first   = current_time[b];
+      beat.index     = current_index[b];
+      beat.symbol    = current_sym[b];
+      beat.samples   = 1;
     end else begin
-      beat.data    = {z, half_word[b]};
-      beat.known   = known && half_known[b];
-      beat.t_first = half_time[b];
-      beat.index   = half_index[b];
-      beat.symbol  = half_sym[b];
-      beat.samples = 2;
+      beat.data      = {z, half_word[b]};
+      beat.race_data = {z_race, half_race[b]};
+      beat.known     = known && half_known[b];
+      beat.t_first   = half_time[b];
+      beat.index     = half_index[b];
+      beat.symbol    = half_sym[b];
+      beat.samples   = 2;
       half_valid[b] = 1'b0;
     end
     beat.last      = last;
@@ -312,23 +347,32 @@ module ulbf_tb;
     skeleton[b].push_back(beat);
   endfunction
 
-  // Output sample of the current x[n], once x[n+1] has arrived
-  function automatic void beam_output(int b, logic [31:0] x1, bit x1_known, bit last, realtime t);
+  function automatic logic [31:0] track_sample(int b, logic [31:0] x1, logic [15:0] mu, logic [31:0] phase);
     longint      y_i;
     longint      y_q;
-    logic [31:0] z;
     logic [31:0] x0;
 
     x0 = current_x[b];
     y_i = farrow(longint'($signed(history_m2[b][15:0])), longint'($signed(history_m1[b][15:0])),
-                 longint'($signed(x0[15:0])), longint'($signed(x1[15:0])),
-                 longint'($signed(mu_use[b])));
+                 longint'($signed(x0[15:0])), longint'($signed(x1[15:0])), longint'($signed(mu)));
     y_q = farrow(longint'($signed(history_m2[b][31:16])), longint'($signed(history_m1[b][31:16])),
-                 longint'($signed(x0[31:16])), longint'($signed(x1[31:16])),
-                 longint'($signed(mu_use[b])));
-    z = rotate(y_i, y_q, nco_phase[b]);
-    nco_phase[b] = nco_phase[b] + inc_use[b];
-    send_sample_word(b, z, history_known[b] && current_known[b] && x1_known && loop_static[b], last, t);
+                 longint'($signed(x0[31:16])), longint'($signed(x1[31:16])), longint'($signed(mu)));
+    return rotate(y_i, y_q, phase);
+  endfunction
+
+  // Output sample of the current x[n], once x[n+1] has arrived
+  function automatic void beam_output(int b, logic [31:0] x1, bit x1_known, bit last, realtime t);
+    logic [31:0] z;
+    logic [31:0] z_race;
+
+    z      = track_sample(b, x1, mu_use[b], nco_phase[b]);
+    z_race = z;
+    if (race_mu[b] != mu_use[b] || race_phase[b] != nco_phase[b]) begin
+      z_race = track_sample(b, x1, race_mu[b], race_phase[b]);
+    end
+    nco_phase[b]  = nco_phase[b] + inc_use[b];
+    race_phase[b] = race_phase[b] + race_inc[b];
+    send_sample_word(b, z, z_race, history_known[b] && current_known[b] && x1_known && loop_static[b], last, t);
   endfunction
 
   function automatic void beam_push(int b, logic [31:0] x, bit known, int index, realtime t);
@@ -535,6 +579,37 @@ module ulbf_tb;
     served_count++;
   endfunction
 
+  function automatic string words_name(int words);
+    if (words == WORDS_RACE) begin
+      return "written";
+    end
+    return "start";
+  endfunction
+
+  // Every beat of one start follows either the words at the start or those
+  // of a write that raced it, never some of each
+  function automatic void check_beat_words(int b, ref_beat_t expected, logic [63:0] data);
+    int words;
+
+    if (data == expected.data && data == expected.race_data) begin
+      return;
+    end
+    if (data == expected.data) begin
+      words = WORDS_START;
+    end else if (data == expected.race_data) begin
+      words = WORDS_RACE;
+    end else begin
+      fail($sformatf("beam %0d symbol %0d beat at index %0d: %h, reference %h",
+                     b, expected.symbol, expected.index, data, expected.data));
+      return;
+    end
+    if (race_choice[b] != WORDS_OPEN && race_choice[b] != words) begin
+      fail($sformatf("beam %0d symbol %0d beat at index %0d follows the %s words, earlier beats the %s ones",
+                     b, expected.symbol, expected.index, words_name(words), words_name(race_choice[b])));
+    end
+    race_choice[b] = words;
+  endfunction
+
   function automatic void on_beat(int b, logic last, logic [63:0] data, realtime t);
     ref_beat_t   expected;
     logic [64:0] model;
@@ -581,9 +656,8 @@ module ulbf_tb;
       fail($sformatf("beam %0d symbol %0d beat at index %0d: tlast %0d, framing gives %0d",
                      b, expected.symbol, expected.index, last, expected.last));
     end
-    if (reference_data && expected.known && expected.data != data) begin
-      fail($sformatf("beam %0d symbol %0d beat at index %0d: %h, reference %h",
-                     b, expected.symbol, expected.index, data, expected.data));
+    if (reference_data && expected.known) begin
+      check_beat_words(b, expected, data);
     end
     if (expect_loaded) begin
       if (expect_beats[b].size() == 0) begin
@@ -1074,6 +1148,23 @@ module ulbf_tb;
     if (!completed || !error) begin
       fail($sformatf("%s %s of %03h ended without PSLVERR", what, write ? "write" : "read", address));
     end
+  endtask
+
+  // Setup phase on the first pclk edge at least the given delay after the
+  // antenna transfer of marked sample number mark. Called before that
+  // transfer, it can set up in any pclk cycle after it.
+  task automatic apb_access_after_mark(int mark, realtime delay, input bit write, input logic [11:0] address,
+                                       input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                                       output bit completed);
+    while (apb_busy) begin
+      @(negedge pclk);
+    end
+    @(negedge pclk);
+    while (mark_times.size() <= mark || $realtime + PCLK_HALF_NS < mark_times[mark] + delay) begin
+      @(negedge pclk);
+    end
+    apb_immediate = 1'b1;
+    apb_access(write, address, wdata, rdata, error, completed);
   endtask
 
   // ==========================================================================
@@ -2106,6 +2197,151 @@ module ulbf_tb;
         swap_outcomes[0][1] == 0) begin
       fail("the weight accesses did not reach both sides of the swaps");
     end
+
+    pause_in_symbol();
+    swap_after_pause();
+    send_sample(random_antennas(400), 2'b01);
+    wait_sent();
+    drain_output();
+  endtask
+
+  // ==========================================================================
+  // Active bank in frames without a sample
+  // ==========================================================================
+
+  // The source pauses inside a symbol of beam 0 whose next selection is
+  // already on the other bank. The symbol's bank stays active through the
+  // pause, while the other bank and the banks of a stopped beam stay open.
+  task automatic pause_in_symbol();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] other;
+    logic [11:0] address;
+    bit          error;
+    bit          completed;
+    bit          written;
+    int          set;
+    int          stopped;
+    int          marks;
+
+    stopped = NB - 1;
+    set     = $urandom_range(1);
+    section(0, {1'b0, 3'(set)});
+    apb_write(REG_CTRL, 32'((1 << stopped) - 1));
+    marks = mark_times.size();
+    send_symbol(40, 1'b0, 400);
+    while (mark_times.size() == marks) begin
+      @(negedge clk_dfe);
+    end
+    section(0, {1'b1, 3'(1 - set)});
+    wait_sent();
+    repeat (3 * FRAME_CYCLES) @(negedge clk_dfe);
+
+    // The symbol's own bank
+    address = weight_address(0, 0, set * 8 + $urandom_range(7));
+    value   = 32'(random_weight(400));
+    apb_access(1'b1, address, value, data, error, completed);
+    written = completed && !error;
+    if (!completed || !error) begin
+      fail($sformatf("write of %03h in a pause of its symbol ended without PSLVERR", address));
+    end
+    apb_access(1'b0, weight_address(0, 0, set * 8 + $urandom_range(7)), '0, data, error, completed);
+    if (!completed || !error) begin
+      fail("read of the active bank in a pause of its symbol ended without PSLVERR");
+    end
+
+    // The next symbol's bank and a stopped beam's bank
+    other = 32'(random_weight(400));
+    apb_write(weight_address(0, 1, (1 - set) * 8 + $urandom_range(7)), other);
+    other = 32'(random_weight(400));
+    apb_write(weight_address(stopped, symbol_set[stopped][3], int'(symbol_set[stopped][2:0]) * 8 + 5), other);
+    apb_check(weight_address(stopped, symbol_set[stopped][3], int'(symbol_set[stopped][2:0]) * 8 + 5), other,
+              '1, "stopped beam");
+
+    // The rest of the symbol, then the swap to bank 1
+    for (int n = 0; n < 20; n++) begin
+      send_sample(random_antennas(400), 2'b00);
+    end
+    send_symbol(8, 1'b0, 400);
+    wait_sent();
+
+    // A write that got through is taken into the reference once its bank
+    // is idle, so that only the paused symbol shows it
+    apb_check(address, 32'(weight_shadow[0][0][address[7:2]]), '1, "weight after a write in a pause");
+    if (written) begin
+      note_write(address, value);
+    end
+    apb_write(REG_CTRL, 32'((1 << NB) - 1));
+  endtask
+
+  // Beam 0 swaps banks on a mark that follows a pause, and the frames after
+  // the mark carry no sample. An access to the new bank whose setup phase
+  // comes after the mark has been taken must end with PSLVERR.
+  task automatic swap_after_pause();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [11:0] address;
+    logic [3:0]  selection;
+    bit          error;
+    bit          completed;
+    bit          write;
+    bit          after;
+    int          delay;
+    int          marks;
+    int          rejected;
+    realtime     mark_time;
+
+    rejected = 0;
+    for (int trial = 0; trial < PAUSE_TRIALS; trial++) begin
+      selection = {!symbol_set[0][3], 3'($urandom_range(1))};
+      delay     = 4 * trial;
+      after     = delay >= START_TAKEN_CYCLES;
+
+      // Before that point the access may come first, so it writes the
+      // word's own value or reads
+      address = weight_address(0, selection[3], int'(selection[2:0]) * 8 + (after ? 7 : $urandom_range(7)));
+      write   = after || trial % 2 == 0;
+      value   = after ? 32'(random_weight(400)) : 32'(weight_shadow[0][address[8]][address[7:2]]);
+
+      wait_sent();
+      repeat (PAUSE_PERIODS * FRAME_CYCLES) @(negedge clk_dfe);
+      if (trial % 4 == 1) begin
+        section_at_mark(0, selection);
+      end else begin
+        section(0, selection);
+      end
+      marks = mark_times.size();
+      fork
+        begin
+          send_sample(random_antennas(400), 2'b01);
+          send_gap(PAUSE_PERIODS);
+          for (int n = 1; n < 16; n++) begin
+            send_sample(random_antennas(400), 2'b00);
+          end
+        end
+        apb_access_after_mark(marks, delay * period_ns, write, address, value, data, error, completed);
+      join
+      mark_time = mark_times[marks];
+
+      if (!completed) begin
+        fail("weight access after a swap never ended");
+        continue;
+      end
+      if (after && !error) begin
+        fail($sformatf("access to %03h (write %0d), set up %0.1f clk_dfe cycles after the mark, ended without PSLVERR",
+                       address, write, (apb_start_time - mark_time) / period_ns));
+      end
+      if (!error && write) begin
+        note_write(address, value);
+      end
+      if (!error && !write && data[20:0] != weight_shadow[0][address[8]][address[7:2]]) begin
+        fail($sformatf("read of %03h around a swap gives %h, expected %h", address, data,
+                       weight_shadow[0][address[8]][address[7:2]]));
+      end
+      rejected += error;
+    end
+    note($sformatf("swaps after a pause: %0d of %0d accesses to the new bank ended with PSLVERR", rejected,
+                   PAUSE_TRIALS));
   endtask
 
   // ==========================================================================
@@ -2231,10 +2467,180 @@ module ulbf_tb;
     repeat (60) @(negedge clk_dfe);
     status_check(status_expected, '1, "end of framing");
 
+    // Start words against writes around the start
+    start_races();
+    start_loop_race();
+
     // Reset in test mode from the state the traffic left, then power up again
     test_mode_reset();
     power_up();
     check_reset_values("after test mode");
+  endtask
+
+  // ==========================================================================
+  // MU_INIT and INC_INIT writes around a beam's start
+  // ==========================================================================
+
+  function automatic logic [31:0] mu_register(logic [15:0] mu);
+    return {{16{mu[15]}}, mu};
+  endfunction
+
+  // A beam starts while a write of MU_INIT or INC_INIT moves, from trial to
+  // trial, from before its mark to after it. Samples, MU and INC of the start
+  // must all use one value of each word, and a write whose setup phase comes
+  // after the mark has been taken must leave the start alone. Only the beam
+  // of the trial runs, so that a torn start shows in its own trial alone.
+  task automatic start_races();
+    logic [31:0] value;
+    logic [31:0] mu_read;
+    logic [31:0] inc_read;
+    logic [11:0] address;
+    bit          after;
+    int          beam;
+    int          lead;
+    int          marks;
+    int          words;
+    int          written_words;
+    int          late_writes;
+    real         offset;
+    realtime     setup;
+    string       name;
+
+    written_words = 0;
+    late_writes   = 0;
+    for (int trial = 0; trial < RACE_TRIALS; trial++) begin
+      beam = (trial / 2) % NB;
+      lead = 4 * trial - 56;
+
+      // Stop the beams, then give the beam start words and enable it
+      apb_write(REG_CTRL, 0);
+      send_symbol(8, 1'b0, 400);
+      wait_sent();
+      apb_write(beam_register(beam, OFFSET_MU_INIT), $urandom);
+      apb_write(beam_register(beam, OFFSET_INC_INIT), $urandom);
+      apb_write(REG_CTRL, 32'(1 << beam));
+
+      // The racing write moves one word by at least a quarter of its range,
+      // so that every sample shows which value was used
+      race_mu[beam]  = mu_init_shadow[beam];
+      race_inc[beam] = inc_init_shadow[beam];
+      if (trial % 2 == 0) begin
+        race_mu[beam] = mu_init_shadow[beam] + 16'h4000 + 16'($urandom_range(16'h3FFF));
+        address       = beam_register(beam, OFFSET_MU_INIT);
+        value         = 32'(race_mu[beam]);
+        name          = "MU_INIT";
+      end else begin
+        race_inc[beam] = inc_init_shadow[beam] + 32'h4000_0000 + ($urandom >> 2);
+        address        = beam_register(beam, OFFSET_INC_INIT);
+        value          = race_inc[beam];
+        name           = "INC_INIT";
+      end
+      race_armed[beam] = 1'b1;
+
+      marks = mark_times.size();
+      fork
+        begin
+          if (lead < 0) repeat (-lead) @(negedge clk_dfe);
+          send_symbol(RACE_SAMPLES, 1'b0, 400);
+        end
+        begin
+          if (lead > 0) repeat (lead) @(negedge clk_dfe);
+          apb_write(address, value);
+          setup = apb_start_time;
+        end
+      join
+      wait_sent();
+      drain_output();
+
+      // The words of the start as loop control holds them, after the
+      // loop words have applied at index 48
+      offset = (setup - mark_times[marks]) / period_ns;
+      after  = offset >= START_TAKEN_CYCLES;
+      apb_read(beam_register(beam, OFFSET_MU), mu_read);
+      apb_read(beam_register(beam, OFFSET_INC), inc_read);
+      if (mu_read == mu_register(mu_use[beam]) && inc_read == inc_use[beam]) begin
+        words = WORDS_START;
+      end else if (mu_read == mu_register(race_mu[beam]) && inc_read == race_inc[beam]) begin
+        words = WORDS_RACE;
+      end else begin
+        words = WORDS_OPEN;
+        fail($sformatf("beam %0d: MU %h and INC %h after its start are neither the start words nor the written ones",
+                       beam, mu_read, inc_read));
+      end
+      if (words != WORDS_OPEN && race_choice[beam] != WORDS_OPEN && words != race_choice[beam]) begin
+        fail($sformatf("beam %0d: MU and INC hold the %s words, the samples the %s ones", beam, words_name(words),
+                       words_name(race_choice[beam])));
+      end
+      if (after && (words == WORDS_RACE || race_choice[beam] == WORDS_RACE)) begin
+        fail($sformatf("beam %0d: %s write, set up %0.1f clk_dfe cycles after the mark, reached the start",
+                       beam, name, offset));
+      end
+      if (words == WORDS_RACE && (mu_use[beam] != race_mu[beam] || inc_use[beam] != race_inc[beam])) begin
+        written_words++;
+      end
+      late_writes += after;
+    end
+    note($sformatf("start races: %0d of %0d writes after the start, %0d starts on the written words", late_writes,
+                   RACE_TRIALS, written_words));
+  endtask
+
+  // With the loop on, a zero input and THRESHOLD 0, the first update keeps
+  // the timing integral and moves the frequency integral by the angle of a
+  // zero sum, so MU and INC then show both integrals of the start
+  task automatic start_loop_race();
+    logic [31:0] value;
+    logic [31:0] step;
+    logic [15:0] mu_start;
+    logic [31:0] inc_start;
+    bit          error;
+    bit          completed;
+    int          beam;
+    int          marks;
+
+    beam = 1 % NB;
+    apb_write(REG_CTRL, 0);
+    send_symbol(8, 1'b0, 400);
+    wait_sent();
+    apb_write(beam_register(beam, OFFSET_LOOP), LOOP_RESET | 32'h1);
+    apb_write(beam_register(beam, OFFSET_THRESHOLD), 0);
+    apb_write(beam_register(beam, OFFSET_MU_INIT), $urandom);
+    apb_write(beam_register(beam, OFFSET_INC_INIT), $urandom);
+    apb_write(REG_CTRL, 32'(1 << beam));
+    mu_start  = mu_init_shadow[beam];
+    inc_start = inc_init_shadow[beam];
+
+    // One full symbol and the window's part of the next, both zero
+    marks = mark_times.size();
+    fork
+      begin
+        send_sample('0, 2'b01);
+        for (int n = 1; n < SHORT_LENGTH; n++) begin
+          send_sample('0, 2'b00);
+        end
+        send_sample('0, 2'b01);
+        for (int n = 1; n < RACE_SAMPLES; n++) begin
+          send_sample('0, 2'b00);
+        end
+      end
+      begin
+        apb_access_after_mark(marks, 3 * FRAME_CYCLES * period_ns, 1'b1, beam_register(beam, OFFSET_MU_INIT),
+                              32'(mu_start + 16'h4000), value, error, completed);
+        if (!completed || error) begin
+          fail("MU_INIT write after a start ended with PSLVERR or not at all");
+        end else begin
+          note_write(beam_register(beam, OFFSET_MU_INIT), 32'(mu_start + 16'h4000));
+        end
+        apb_write(beam_register(beam, OFFSET_INC_INIT), inc_start + 32'h4000_0000);
+      end
+    join
+    wait_sent();
+    drain_output();
+
+    step = 32'(ZERO_SUM_ANGLE) * 64;
+    apb_check(beam_register(beam, OFFSET_MU), mu_register(mu_start), '1, "timing integral of the start");
+    apb_check(beam_register(beam, OFFSET_INC), inc_start + (step >> LOOP_RESET[19:16]) + (step >> LOOP_RESET[15:12]),
+              '1, "frequency integral of the start");
+    apb_write(beam_register(beam, OFFSET_LOOP), LOOP_RESET);
   endtask
 
   // ==========================================================================

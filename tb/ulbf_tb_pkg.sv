@@ -61,6 +61,10 @@ package ulbf_tb_pkg;
   localparam int LONG_LENGTH         = 1160;
   localparam int APPLY_SAMPLE        = 48;
 
+  // Angle of a zero correlation sum from the vectoring CORDIC, the sum of
+  // its angle table
+  localparam int ZERO_SUM_ANGLE      = 18182;
+
   // --------------------------------------------------------------------------
   // Addresses
   // --------------------------------------------------------------------------
