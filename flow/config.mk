@@ -133,6 +133,10 @@ export CLOCK_LATENCY_TARGETS = clk_dfe 382 clk_trk 439 clk_io 429 pclk 365
 # this much earlier get delay buffers of their own
 export CLOCK_LATE_GROUP  = 25
 export CLOCK_EARLY_GROUP = 25
+# clk_dfe's crossing registers take leaves this many ps after its mean
+# (flow/post_cts.tcl). A delay buffer adds about CLOCK_DELAY_STEP ps.
+export CLOCK_CROSSING_LATE = 25
+export CLOCK_DELAY_STEP    = 18
 # Tree buffers above the leaves drive at most this many buffers
 export CLOCK_STAR_FANOUT = 9
 # Clock drivers whose register loads see more slew than this at the slow

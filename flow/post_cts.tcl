@@ -335,7 +335,7 @@ proc balance_groups {block largest delay_cell late_too first} {
         }
         continue
       }
-      set count [expr {int(round(($mean - $group_mean) / 18.0))}]
+      set count [expr {int(round(($mean - $group_mean) / $::env(CLOCK_DELAY_STEP)))}]
       if {$mean - $group_mean <= $::env(CLOCK_EARLY_GROUP) || $count < 1} {
         continue
       }
@@ -513,6 +513,76 @@ utl::info FLW 958 "$resized clock drivers upsized and $split split for slew, $le
 lassign [balance_groups $block $largest $delay_cell 0 $balanced] - rebalanced
 estimate_parasitics -placement
 utl::info FLW 948 "$rebalanced balance buffers after the slew repair"
+
+# ----------------------------------------------------------------------------
+# Late leaves for clk_dfe's crossing registers
+# ----------------------------------------------------------------------------
+
+# The divided clocks' mean lies about 50 ps after clk_dfe's, so a crossing
+# pair of a clk_dfe register on an early leaf and a divided register on a
+# late one exceeds the 80 ps skew limit (run 18: -92.5 ps, clk_dfe
+# configuration registers into a late branch of the tracker). The clk_dfe
+# registers of every crossing with clk_trk or clk_io, launch or capture,
+# therefore take leaves CLOCK_CROSSING_LATE ps after clk_dfe's mean. On each
+# clock net, those that come earlier get delay buffers of their own, as
+# early groups do; the root delay below then moves the whole tree.
+proc crossing_registers {clock others} {
+  set names [dict create]
+  foreach other $others {
+    foreach {from to} [list $clock $other $other $clock] {
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        set pins [expr {$to eq $clock ? [list $endpoint]
+                        : [get_fanin -to $endpoint -startpoints_only -flat]}]
+        foreach pin $pins {
+          set cell [get_cells -quiet -of_objects $pin]
+          if {$cell ne ""} {
+            dict set names [[sta::sta_to_db_inst $cell] getName] 1
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+
+sta::worst_slack_cmd max
+set crossing [crossing_registers clk_dfe {clk_trk clk_io}]
+set aim      [expr {[mean_latency clk_dfe] + $::env(CLOCK_CROSSING_LATE)}]
+set delayed  0
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  dict for {net members} [register_groups clk_dfe] {
+    set loads {}
+    set times {}
+    foreach member $members {
+      lassign $member iterm arrival
+      if {[dict exists $crossing [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+        lappend times $arrival
+      }
+    }
+    if {![llength $loads]
+        || $aim - [tcl::mathop::+ {*}$times] / [llength $times] < $::env(CLOCK_DELAY_STEP) / 2.0} {
+      continue
+    }
+    # A copy of the leaf driver takes the registers, so their slew stays
+    set driver [net_driver [$block findNet $net]]
+    set master [expr {$driver ne "NULL" && [is_clock_buffer [$driver getMaster]]
+                      ? [$driver getMaster] : $largest}]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    insert_clock_buffer $block $master [$block findNet $net] $loads "clock_crossing_$delayed" $x $y
+    incr delayed
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 939 [format "%d delay buffers for clk_dfe's crossing registers in %d rounds, aim %.1f ps" \
+  $delayed $round $aim]
 
 # Small buffers are added one at a time between a mux and its root driver
 # while a whole step still fits under the clock's target
