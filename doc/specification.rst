@@ -109,11 +109,14 @@ Insertion delay is measured from the clk_dfe pin to the register clock pins at
 the slow corner. The targets are 350 ps mean on clk_dfe and 420 ps mean on
 clk_trk and clk_io, each within 5%, to match the neighbours on the same root.
 The divided budget is about 100 ps to the divider, 70 ps of clock-to-output,
-25 ps through the mux and 225 ps of divided tree. Skew is at most 80 ps within
-a domain over its data registers, and at most 80 ps between the launch and
-capture registers of every crossing between the synchronous clocks. The
-divider and the ``div_sync`` register are clock-generation registers on the
-early branch. They are excluded from the domain figure and listed.
+25 ps through the mux and 225 ps of divided tree. Skew within a domain is at
+most 80 ps over its data registers and macro clock pins together, and at most
+80 ps between the launch and capture registers of every crossing between the
+synchronous clocks. Because the divided clocks' mean lies about 50 ps after
+clk_dfe's, the clk_dfe registers of every crossing with clk_trk or clk_io take
+leaves about 25 ps after clk_dfe's mean. The divider and the ``div_sync``
+register are clock-generation registers on the early branch. They are
+excluded from the domain figure and listed.
 
 3. Resets
 =========

@@ -487,7 +487,186 @@ foreach inst [$block getInsts] {
 }
 report scan_flops [expr {[llength $plain] == 0 && $scan > 0}] \
   "$scan scan flops, $kept synchronizer flops, [llength $plain] other flops [lrange $plain 0 2]"
-puts "note: chains are stitched after global placement and are not checked here"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Buffers, inverters and delay cells: one input A and one output Y
+proc single_stage {master} {
+  if {[$master isBlock] || [$master findMTerm A] eq "NULL" || [$master findMTerm Y] eq "NULL"} {
+    return 0
+  }
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  return [expr {$signals == 2}]
+}
+
+# Clock tree of every scan flop, from its clock mux through clock gates
+# and buffers
+set clock_of [dict create]
+foreach {clock mux} {clk_dfe u_mux_dfe clk_trk u_mux_trk clk_io u_mux_io pclk u_mux_pclk} {
+  set root ""
+  foreach inst [$block getInsts] {
+    if {[string match "*/$mux/u_cell" [$inst getName]]} {
+      set root $inst
+    }
+  }
+  if {$root eq ""} {
+    continue
+  }
+  set pending [list [[$root findITerm Y] getNet]]
+  set seen    [dict create]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master findMTerm GCLK] ne "NULL"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[single_stage $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[$master findMTerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend clock_of [$inst getName] $clock
+      }
+    }
+  }
+}
+
+# Each chain is walked back from scan_out[k] through the flops' QN and SI
+# and any buffer or inverter between them, until it reaches a port.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  return {}
+}
+
+set chain_count 8
+set chains      {}
+set open_chains {}
+set lengths     {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set order   {}
+  set fault   ""
+  set visited [dict create]
+  set pin     "scan_out\[$k\]"
+  set port    [$block findBTerm $pin]
+  set net     [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  while {1} {
+    if {$net eq "NULL"} {
+      set fault "open at $pin"
+      break
+    }
+    lassign [net_driver $net] kind driver
+    if {$kind eq ""} {
+      set fault "no driver on [$net getName]"
+      break
+    }
+    if {$kind eq "port"} {
+      if {[$driver getName] ne "scan_in\[$k\]"} {
+        set fault "starts at [$driver getName]"
+      }
+      break
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    set name   [$inst getName]
+    if {[dict exists $visited $name]} {
+      set fault "loops at $name"
+      break
+    }
+    dict set visited $name 1
+    if {[$master findMTerm SI] ne "NULL" && [[$driver getMTerm] getName] in {Q QN}} {
+      lappend order $name
+      set input SI
+    } elseif {[single_stage $master]} {
+      set input A
+    } else {
+      set fault "reaches $name/[[$driver getMTerm] getName]"
+      break
+    }
+    set pin "$name/$input"
+    set net [[$inst findITerm $input] getNet]
+  }
+  if {$fault eq "" && ![llength $order]} {
+    set fault "holds no flop"
+  }
+  if {$fault ne ""} {
+    lappend open_chains "chain $k $fault"
+  }
+  lappend chains  [lreverse $order]
+  lappend lengths [llength $order]
+}
+report scan_chains [expr {![llength $open_chains]}] [expr {[llength $open_chains]
+  ? "[llength $open_chains] of $chain_count chains broken: [join [lrange $open_chains 0 1] {, }]"
+  : "$chain_count chains from scan_in\[k\] to scan_out\[k\], lengths $lengths"}]
+
+# Every scan flop on exactly one chain
+set on_chains [dict create]
+foreach order $chains {
+  foreach name $order {
+    dict incr on_chains $name
+  }
+}
+set scan_flops 0
+set off_chain  {}
+set repeated   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  incr scan_flops
+  set name [$inst getName]
+  if {![dict exists $on_chains $name]} {
+    lappend off_chain $name
+  } elseif {[dict get $on_chains $name] > 1} {
+    lappend repeated $name
+  }
+}
+if {[llength $off_chain] || [llength $repeated]} {
+  report scan_membership 0 [format "%d scan flops, %d on no chain, %d on more than one, first %s" \
+    $scan_flops [llength $off_chain] [llength $repeated] [lrange [concat $off_chain $repeated] 0 1]]
+} else {
+  report scan_membership 1 "$scan_flops scan flops, each on exactly one chain"
+}
+
+# One clock tree per chain
+set chain_clocks {}
+set mixed        {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set clocks {}
+  foreach name [lindex $chains $k] {
+    lappend clocks {*}[expr {[dict exists $clock_of $name] ? [dict get $clock_of $name] : "none"}]
+  }
+  set clocks [expr {[llength $clocks] ? [lsort -unique $clocks] : "none"}]
+  if {[llength $clocks] != 1 || $clocks eq "none"} {
+    lappend mixed "chain $k on [join $clocks {, }]"
+  }
+  lappend chain_clocks [join $clocks +]
+}
+report scan_chain_clock [expr {![llength $mixed]}] [expr {[llength $mixed]
+  ? "[llength $mixed] chains not on one clock tree: [join [lrange $mixed 0 1] {; }]"
+  : "clocks of chains 0 to [expr {$chain_count - 1}]: $chain_clocks"}]
 
 # ----------------------------------------------------------------------------
 # Verdict

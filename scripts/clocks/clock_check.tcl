@@ -167,11 +167,12 @@ foreach {clock target} $targets {
 # Insertion delay and skew per clock
 # ----------------------------------------------------------------------------
 
+# The insertion delay is the mean over the data registers.  The skew of a
+# domain is taken over its data registers and its macro clock pins together.
 puts ""
 puts [format "%-8s %9s %9s %9s %15s %9s %9s %9s" clock registers "mean" target "band" \
   "min" "max" skew]
 set domain_figures {}
-set extremes       {}
 foreach {clock target} $targets {
   set registers [lsort -real -stride 2 -index 1 [dict get $arrivals $clock data]]
   if {![llength $registers]} {
@@ -184,23 +185,49 @@ foreach {clock target} $targets {
   set skew [expr {[lindex $times end] - [lindex $times 0]}]
   puts [format "%-8s %9d %9.1f %9.1f %7.1f-%-7.1f %9.1f %9.1f %9.1f" $clock [llength $times] \
     $mean $target $low $high [lindex $times 0] [lindex $times end] $skew]
-  lappend domain_figures $clock $mean $low $high $skew
-  lappend extremes $clock [lindex $registers 0] [lindex $registers end-1]
+  lappend domain_figures $clock $mean $low $high
+}
+
+puts ""
+puts [format "%-8s %9s %9s %9s %9s %9s %9s %9s" clock macros "macro min" "macro max" registers \
+  "all min" "all max" skew]
+set macro_figures {}
+set extremes      {}
+foreach {clock target} $targets {
+  set registers [dict get $arrivals $clock data]
+  set macros    [dict get $arrivals $clock macro]
+  set macro_times [lsort -real [dict values $macros]]
+  set members [lsort -real -stride 2 -index 1 [dict merge $registers $macros]]
+  set times   [dict values $members]
+  set skew    [expr {[lindex $times end] - [lindex $times 0]}]
+  if {[llength $macro_times]} {
+    set macro_range [format "%9.1f %9.1f" [lindex $macro_times 0] [lindex $macro_times end]]
+  } else {
+    set macro_range [format "%9s %9s" - -]
+  }
+  puts [format "%-8s %9d %s %9d %9.1f %9.1f %9.1f" $clock [llength $macro_times] $macro_range \
+    [dict size $registers] [lindex $times 0] [lindex $times end] $skew]
+  lappend macro_figures $clock [dict size $registers] [llength $macro_times] $skew
+  lappend extremes $clock [lindex $members 0] [lindex $members end-1]
 }
 foreach {clock earliest latest} $extremes {
   puts [format "  %-8s earliest %s, latest %s" $clock $earliest $latest]
 }
 
 puts ""
-puts "clock-generation registers and macros, kept out of the figures above"
+puts "macro clock pins, latest first"
+foreach {clock target} $targets {
+  set macros [lsort -real -decreasing -stride 2 -index 1 [dict get $arrivals $clock macro]]
+  foreach {name time} $macros {
+    puts [format "  %-8s %-64s %7.1f ps" $clock $name $time]
+  }
+}
+
+puts ""
+puts "clock-generation registers, kept out of the figures above"
 foreach {clock target} $targets {
   dict for {name time} [dict get $arrivals $clock generation] {
     puts [format "  %-8s %-40s %7.1f ps" $clock $name $time]
-  }
-  set macro_times [lsort -real [dict values [dict get $arrivals $clock macro]]]
-  if {[llength $macro_times]} {
-    puts [format "  %-8s %-40s %7.1f to %.1f ps" $clock "[llength $macro_times] macro clock pins" \
-      [lindex $macro_times 0] [lindex $macro_times end]]
   }
 }
 
@@ -285,14 +312,39 @@ foreach pair [lrange $ranked 0 [expr {$worst_shown - 1}]] {
 # ----------------------------------------------------------------------------
 
 puts ""
-foreach {clock mean low high skew} $domain_figures {
+foreach {clock mean low high} $domain_figures {
   report insertion_$clock [expr {$mean >= $low && $mean <= $high}] \
     [format "mean %.1f ps, band %.1f to %.1f ps" $mean $low $high]
 }
-foreach {clock mean low high skew} $domain_figures {
+foreach {clock registers macros skew} $macro_figures {
   report skew_$clock [expr {$skew <= $skew_limit}] \
-    [format "%.1f ps over the data registers, limit %.0f ps" $skew $skew_limit]
+    [format "%.1f ps over %d data registers and %d macro clock pins, limit %.0f ps" \
+      $skew $registers $macros $skew_limit]
 }
+
+# A macro whose clock pin has no arrival would drop out of its domain's skew
+set macro_count 0
+set unclocked   {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macro_count
+  set found 0
+  foreach {clock target} $targets {
+    if {[dict exists $arrivals $clock macro $name]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend unclocked $name
+  }
+}
+report macro_clock_pins [expr {![llength $unclocked]}] \
+  [string trim [format "%d macros, %d without an arrival of clk_dfe, clk_trk or clk_io %s" \
+    $macro_count [llength $unclocked] [lrange $unclocked 0 2]]]
+
 set worst [lindex $ranked 0 1]
 report crossing_skew [expr {abs($worst) <= $skew_limit}] \
   [format "worst %.1f ps over %d register pairs, limit %.0f ps" $worst [llength $pairs] $skew_limit]
