@@ -136,7 +136,14 @@ no.  mutant                                      why no port can show it
      cycle                                       position, used only with the beam's valid flag.
 ==== =========================================== =================================================
 
-The run on commit d6ab2f3 leaves the same five, with the same reasons.
+The run on commit d6ab2f3 leaves the same five, with the same reasons. The
+run on commit 05e3b52 (the weight bank's contention and the start words
+taken once, with their tests) catches 26 as well and leaves 101, 102, 103
+and 108: 30 of 30 overall and 16 of 20 in control. A model of each of the
+four beside the real register, compared wherever the design reads it, found
+no difference in any of the 12 runs, and the same comparisons inverted
+fired 35,072 times for 108, 35,076 for 102 and 9 for 103, so they were
+reached. 101 rests on the timing argument alone.
 
 108 changes nothing that the specification states. It loads beam 0's
 pending offset in every cycle and not only with beam 0's sum. The offset
