@@ -345,6 +345,17 @@ if {$routed} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The wire and filler edits above leave the estimator holding invalid nets
+# on a database that an earlier session repaired, and the repair then stops
+# with EST-0104 (run 19, shift session after a func repair). The extracted
+# parasitics are therefore read again after the edits.
+if {$routed} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_before.spef
+  }
+}
+
 global_route -start_incremental
 
 # The hold margin here is the sign-off's own (zero) plus the ECO margin;
