@@ -206,26 +206,26 @@ every flop inverts the bit that it passes on, and a chain of odd length
 delivers the inverse of its input at ``scan_out``. The chains are
 stitched by location at global placement, so their order and lengths
 follow each run. The following table lists the chains of release 1.0
-(run 14, 9,787 scan flops) and of run 18 on the release 1.1 RTL (9,723
+(run 14, 9,787 scan flops) and of run 19 on the release 1.1 RTL (9,915
 scan flops).
 
 =====  ===============================  ========  ======  ========  ========  ========
 chain  ports                            clock     flops   inverted  clock     flops
-                                        1.0       1.0     1.0       run 18    run 18
+                                        1.0       1.0     1.0       run 19    run 19
 =====  ===============================  ========  ======  ========  ========  ========
 0      ``scan_in[0]``, ``scan_out[0]``  clk_trk   1,489   yes       clk_trk   1,491
-1      ``scan_in[1]``, ``scan_out[1]``  clk_io    1,590   no        clk_io    1,540
-2      ``scan_in[2]``, ``scan_out[2]``  clk_trk   1,490   no        pclk      82
-3      ``scan_in[3]``, ``scan_out[3]``  pclk      82      no        clk_dfe   1,044
-4      ``scan_in[4]``, ``scan_out[4]``  clk_trk   1,489   yes       clk_trk   1,492
+1      ``scan_in[1]``, ``scan_out[1]``  clk_io    1,590   no        clk_trk   1,492
+2      ``scan_in[2]``, ``scan_out[2]``  clk_trk   1,490   no        clk_io    1,540
+3      ``scan_in[3]``, ``scan_out[3]``  pclk      82      no        pclk      82
+4      ``scan_in[4]``, ``scan_out[4]``  clk_trk   1,489   yes       clk_dfe   1,140
 5      ``scan_in[5]``, ``scan_out[5]``  clk_dfe   1,030   no        clk_trk   1,491
-6      ``scan_in[6]``, ``scan_out[6]``  clk_dfe   1,027   yes       clk_dfe   1,042
+6      ``scan_in[6]``, ``scan_out[6]``  clk_dfe   1,027   yes       clk_dfe   1,138
 7      ``scan_in[7]``, ``scan_out[7]``  clk_io    1,590   no        clk_io    1,541
 =====  ===============================  ========  ======  ========  ========  ========
 
-In run 18, chains 0, 5 and 7 (odd length) deliver the inverse of their
+In run 19, chains 0, 5 and 7 (odd length) deliver the inverse of their
 input at ``scan_out``. The longest chain sets the load time: 1,590 scan_clk
-cycles in release 1.0 and 1,541 in run 18 (15.9 and 15.4 us at 100 MHz).
+cycles in release 1.0 and 1,541 in run 19 (15.9 and 15.4 us at 100 MHz).
 The flow writes the shift order to ``scan_chains.txt`` in its results
 folder, one line per flop with its position from ``scan_in`` and whether
 its QN holds the inverse of the bit that entered the chain; a chip-level

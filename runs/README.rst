@@ -40,6 +40,8 @@ run  netlist             box (um)    stage       WNS          TNS         hold W
 17   release 1.1 RTL     224.532     placement   +97.1 ps     0           -6.9 ps    0         n/a     n/a
 18   release 1.1 RTL     224.532     global rt.  +11.0 ps     0           +10.0 ps   0         n/a     n/a
 18   release 1.1 RTL     224.532     sign-off    +33.9 ps     0           -4.5 ps    n/a       0+0     53.91%
+19   release 1.1 RTL     224.532     global rt.  +11.0 ps     0           +10.0 ps   0         n/a     n/a
+19   release 1.1 RTL     224.532     sign-off    +30.8 ps     0           -1.7 ps    n/a       0+0     54.60%
 ===  ==================  ==========  ==========  ===========  ==========  =========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
@@ -194,6 +196,14 @@ row is the func repair session's, with both corners loaded, and its
 sign-off row gives functional setup at SS and the worst hold over both
 modes (shift, FF). The own clock check fails on crossing-pair skew
 (-92.5 ps).
+
+Run 19 is the one layout of the release 1.1 RTL with the weight bank's
+contention and the start words repaired (run19.rst), with clk_dfe's
+crossing registers on late leaves. Its routed ECO repaired the func hold
+miss and then stopped on EST-0104 in the shift session, so sign-off read
+the detailed router's database: SIGNOFF FAIL on two hold endpoints at FF
+(-1.7 ps func, -0.3 ps shift) and on the record of the moved figures.
+Crossing-pair skew passes at -75.2 ps.
 
 The routed ECO trials on copies of run 16's and run 18's routed
 databases are in eco_trial.rst.

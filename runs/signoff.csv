@@ -13,6 +13,6 @@ ulbf,max_delays_ns,0.8138
 ulbf,period_ns,0.8138
 ulbf,power_mw,120.03
 ulbf,setup_slack_ns,0.033928
-ulbf,synth_cells,103761
+ulbf,synth_cells,106224
 ulbf,timed_endpoints,41398
-ulbf,wire_length_um,498948
+ulbf,wire_length_um,516300

@@ -21,18 +21,19 @@ eight weight macros face their MACs in the west-centre.
 and run 15, one clean `make signoff` of `47adee3` with the same flow
 inputs, ends SIGNOFF PASS by itself with every own script passing
 ([runs/run15.rst](runs/run15.rst), [runs/release_1_0.rst](runs/release_1_0.rst)).
-Release 1.1, which fixes the timing loop's asymmetry (review S8), is in
-progress and **not signed off or released**. Its RTL is on main (timing
-loop, the timing-error clamp and the ingress without its commit cycle);
-the RTL freeze is lifted for it ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-Run 18 took that RTL through the flow with the fixes for run 16's misses
-([runs/run18.rst](runs/run18.rst)): it routes with no overflow and no
-router or DRC marker, and ends SIGNOFF FAIL on one endpoint only, hold in
-shift mode at FF at -4.5 ps (scan_in[7] into the first flop of chain 7);
-28 of 29 judged checks pass, among them every clock, slew, gate-level and
-bench check that run 16 missed. Its own clock check fails on the skew at
-crossing register pairs (-92.5 ps against 80 ps). The routed ECO stage
-does not yet route a repair cleanly ([runs/eco_trial.rst](runs/eco_trial.rst)).
+Release 1.1, which fixes the timing loop's asymmetry (review S8) and
+repairs two port faults (the weight bank of a running symbol open to APB in
+frames without a sample, and MU_INIT and INC_INIT read twice for one
+start), is in progress and **not signed off or released**. Its RTL is on
+main; the RTL freeze is lifted for it ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+Run 19 is the one layout of that RTL, with clk_dfe's crossing registers
+on late leaves ([runs/run19.rst](runs/run19.rst)). It routes with no
+overflow and no router marker and ends SIGNOFF FAIL on two hold endpoints
+at FF only (func -1.7 ps, shift -0.3 ps): the routed ECO repaired the func
+one (+1.1 ps) but its shift session stopped on an estimator error, so the
+target took the detailed router's database. Commit `f052c4f` fixes that
+session; a repair of run 19's database with it had not finished at the
+time of writing. Crossing-pair skew, run 18's open own check, now passes.
 
 ## Targets and results
 
@@ -86,43 +87,47 @@ die's 10 um windows (106 of 529 on each run), not of the whole die.
 
 ### Release 1.1 work
 
-*run 18* is `make signoff` of the release 1.1 RTL with the flow of
-`0ba818c` (its stages through global routing started at `768faee`, whose
-inputs to them are the same; [runs/run18.rst](runs/run18.rst), section
-1). *signoff 18* is `signoff run` in full inside that target, *own 18*
-the project's own scripts there, and *drc draws* are `signoff run --only
-drc --seed N` on run 18's GDS. Run 16 is the first RTL of the change
-through the release 1.0 flow ([runs/run16.rst](runs/run16.rst)).
+*run 19* is the one layout of the release 1.1 RTL with the weight bank
+and start-word repairs: `make cts` at `08d8f30`, then `make redo-cts` and
+`make signoff` at `f4143cf`, whose earlier stages are the same
+([runs/run19.rst](runs/run19.rst)). *signoff 19* is `signoff run` in full
+inside that target, on the detailed router's database, since the routed
+ECO stage failed (section 4 of the record). *own 19* is the project's own
+scripts inside the target, and *own 19, main* the same scripts of `54187bd`
+(macro clock pins, scan chains) run on run 19's database after it. Run 18
+([runs/run18.rst](runs/run18.rst)) was the previous RTL of release 1.1.
+[runs/routed19.png](runs/routed19.png) shows run 19's routed block with
+its signal wires (flow/save_image.tcl on its 6_final.odb).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +33.9 / +140.3 / +193.9 ps | signoff 18 |
-| hold, func, SS / TT / FF | >= 0 | +12.4 / +6.9 / +2.9 ps | signoff 18 |
-| setup, shift, SS | >= 0 | +4,224.2 ps | signoff 18 |
-| hold, shift, SS / TT / FF | >= 0 | +10.7 / +6.9 / **-4.5 ps** (scan_in[7], one endpoint) | signoff 18 |
-| setup at placement, SS, ideal clocks | within 5% of each period | met on every clock (worst +97.1 ps, clk_trk) | run 17 |
-| mean insertion delay | 350 / 420 ps within 5% | 361.1 / 408.1 / 408.4 ps | own 18 |
-| skew within a domain | <= 80 ps | 26.4 / 69.7 / 40.2 ps | own 18 |
-| skew at crossing pairs | <= 80 ps | **-92.5 ps** over 21,605 pairs (clk_dfe config registers into a late clk_trk gated branch) | own 18 |
-| clock slew | <= 60 ps | 48.9 ps (TT) | signoff 18 |
-| slew, capacitance, fanout | within the limits | met at every corner | signoff 18 |
-| static IR drop per rail | <= 3% | 1.73% VDD, 1.30% VSS | signoff 18 |
-| power, workload, SS | none | 120.0 mW (estimate, as release 1.0) | signoff 18 |
-| utilization of the L core, routed | 53 to 55% | 53.91% | own 18 |
-| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 18 |
-| SLVT share | <= 32% | 24.32% | own 18 |
-| routing and DRC | 0 markers | 0 router markers; 0 DRC markers in 106 of 529 windows in each of three draws (signoff's own, seeds 2 and 3) | signoff 18, drc draws |
-| scan chains | 8 chains, shift through every chain | 8 chains, 9,723 flops, all shift at their lengths on the final netlist | own 18 |
-| sustained throughput | >= 8.0 | 8.000 | signoff 18 |
-| antenna sample to beam sample, referred | <= 81.4 ns | 72.4 ns on the workload; 78.96 ns worst of ten alignments (`make latency-sweep`) | signoff 18, own 18 |
-| symbol end to new tracking words | <= 64 samples | 58.0 samples | signoff 18 |
-| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 18 |
-| line and branch coverage | >= 90% | 99.18% / 98.83% | signoff 18 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | signoff 18 |
-| timing loop, model closed loop | residual within the noise tolerance | +0.038 / -0.049 / +0.027 sample against 0.106 | model tests (in own 18) |
-| size | about 105,000 synthesized, 107,000 placed | 103,761 synthesized cells, 104,958 placed standard cells | signoff 18 |
-| hand-off port arcs | within 10 ps of the database | met (`make port-arcs`) | own 18 |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (28 passed; failed: slack) | signoff 18 |
+| setup, func, SS / TT / FF | >= 0 | +30.8 / +153.3 / +206.9 ps | signoff 19 |
+| hold, func, SS / TT / FF | >= 0 | +9.4 / +6.0 / **-1.7 ps** (one endpoint) | signoff 19 |
+| setup, shift, SS | >= 0 | +797.2 ps (reset ports' bound) | signoff 19 |
+| hold, shift, SS / TT / FF | >= 0 | +5.3 / +3.8 / **-0.3 ps** (one endpoint) | signoff 19 |
+| mean insertion delay | 350 / 420 ps within 5% | 358.6 / 408.3 / 415.3 ps | own 19 |
+| skew within a domain, data registers and macro clock pins | <= 80 ps | 56.5 / 78.3 / 46.7 ps (clk_dfe / clk_trk / clk_io; macro pins 340.2 to 359.1 ps on clk_dfe, 402.4 to 463.3 ps on clk_trk) | own 19, main |
+| skew at crossing pairs | <= 80 ps | -75.2 ps over 21,605 pairs | own 19 |
+| clock slew | <= 60 ps | 58.2 ps (TT) | signoff 19 |
+| slew, capacitance, fanout | within the limits | met at every corner | signoff 19 |
+| static IR drop per rail | <= 3% | 1.84% (11.6 mV) | signoff 19 |
+| power, workload, SS | none | 121.0 mW (macros 91.2 mW, estimate) | signoff 19 |
+| utilization of the L core, routed | 53 to 55% | 54.60% | own 19 |
+| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 19 |
+| routing and DRC | 0 markers | 0 router markers, 0 DRC markers in 106 of 529 windows | signoff 19 |
+| scan chains | 8 chains, shift through every chain | 8 chains, 9,915 flops, all shift at their lengths on the final netlist; each walked from scan_in[k] to scan_out[k] on one clock tree | own 19, own 19 main |
+| sustained throughput | >= 8.0 | 8.000 | signoff 19 |
+| antenna sample to beam sample | <= 81.4 ns | 72.4 ns on the workload (68.4 ns transfer to transfer) | signoff 19 |
+| symbol end to new tracking words | <= 64 samples | 58 samples | signoff 19 |
+| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 19 |
+| line and branch coverage | >= 90% | 99.19% / 98.84% | signoff 19 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | signoff 19 |
+| size | about 105,000 synthesized, 107,000 placed | 106,224 synthesized cells, 107,225 placed cells | signoff 19 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (27 passed; failed: slack, record) | signoff 19 |
+
+The record check failed on synthesized cells and wire length, which the
+repairs moved by more than 2%; runs/signoff.csv now holds run 19's
+figures for those checks (`signoff run --only size,routing --record`).
 
 Bold figures miss their limit.
 
@@ -157,61 +162,58 @@ Closed in release 1.0:
   (run 15, with the pending list empty; run 14 had ended FAIL only on two
   stale pending rows).
 
-Closed for release 1.1 on main and shown by run 18 (not yet released):
+Closed for release 1.1 on main and shown by runs 18 and 19 (not yet released):
 
 - Timing loop (review S8, R7, S2): interpolation at n - 0.5 + mu, the
   discriminator at offsets 0 and +1 and the halved long-prefix product;
-  the model's closed-loop test passes and the expected failure is gone;
-  the bench's fractional run and all 24 gate-level runs pass on run 18's
-  netlists.
+  the model's closed-loop test passes; the bench's fractional run and all
+  24 gate-level runs pass on run 18's and run 19's netlists.
+- The weight bank of a running beam's symbol stays closed to APB from the
+  symbol's first sample until the next one or the flush, frames without a
+  sample included, and MU_INIT and INC_INIT are taken once at a beam's
+  start for both the tracker and the loop filter. The bench's swap and
+  framing runs test both and failed on the earlier RTL (92 and 49 errors).
 - Antenna-to-beam latency in every transfer alignment (review L1): 78.96 ns
-  referred at worst, where release 1.0 read up to 84.7 ns before the
-  half-sample reference; `make latency-sweep` checks all ten.
-- Two independent reviews of the change (rows U1 to U6 and V1 to V9 of
-  the review table), each finding fixed or stated.
-- Run 16's slew misses (11 pins), clock-pin slew (79.5 ps, a tracker leaf
-  whose registers lay on both sides of an SRAM column) and clk_trk skew
-  (87.7 ps, registers left on slew-split buffers): run 18 reads 0 pins,
-  48.9 ps and 69.7 ps.
-- Hand-off timing models: the ports on clk_io (`ant_`, `sc_`, `beam_`)
-  have arcs related to the clk_dfe edge on which clk_io rises, every port
-  arc is the database's own figure, and an early model serves hold;
-  `make port-arcs` and its fault target run inside `make signoff`.
+  referred at worst on run 18; `make latency-sweep` checks all ten.
+- Two independent reviews of the timing-loop change (rows U1 to U6 and V1
+  to V9 of the review table), each finding fixed or stated.
+- Skew at crossing register pairs: -75.2 ps in run 19 (run 18 -92.5 ps),
+  with clk_dfe's crossing registers on leaves about 25 ps after its mean.
+- The own clock check judges the macro clock pins with the data registers
+  (78.3 ps on clk_trk in run 19), and the CI floorplan check walks the
+  eight scan chains.
+- Hand-off timing models: the ports on clk_io have arcs related to the
+  clk_dfe edge on which clk_io rises; `make port-arcs` and its fault
+  target run inside `make signoff`.
 
 Open (each is also in [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst) or [runs/](runs/README.rst);
-the first two stand in signoff/pending with run 18's figures):
+the two hold misses stand in signoff/pending with run 19's figures):
 
-- Release 1.1 is not signed off. Run 18 misses hold in shift mode at FF
-  by 4.5 ps on one port endpoint (scan_in[7] into
-  u_ingress/port_data_q[2]); the flow's port hold margin was 15 ps, and
-  its shift sessions chose the ports' reference register differently from
-  sign-off. Commit `bf35391` chooses it as sign-off does and raises the
-  margin to 25 ps; no run has used it yet.
-- Skew at crossing register pairs: -92.5 ps in run 18 (limit 80 ps,
-  release 1.0 -79.2 ps), from clk_dfe configuration registers into the
-  gated branch of tracker beam 2, which arrives 32 to 45 ps after
-  clk_trk's mean. No fix yet.
-- The routed ECO stage has repaired a real miss once, outside a
-  `make signoff`: on a copy of run 18's routed database (trial B of
-  [runs/eco_trial.rst](runs/eco_trial.rst)) it found the shift-mode
-  endpoint that sign-off failed, added one hold buffer, routed the 2
-  changed nets with 0 router markers at the end, kept 105,966 other wires
-  (56 changed by the router, 0 lost) and read +2.8 ps after; `signoff
-  run --only slack` on the repaired database passes (42 of 42, worst hold
-  +1.9 ps). The router
-  reports about 136 to 183 markers on a finished database in its first
-  three iterations even with nothing changed, and clears them in the
-  fourth; the stage now counts only markers on the nets it routes again.
-  No `make signoff` has yet run the repairing stage to the end, and the
-  routed check's extraction reads that port path about 4.5 ps better than
-  sign-off (not traced).
-- Unit assertions of mutant survivors 101 to 103 reach signoff's mutant
-  runs only through checker modules on functional nets, which were not
-  adopted ([runs/mutants.rst](runs/mutants.rst), section 6).
+- Release 1.1 is not signed off. Run 19 misses hold at FF by 1.7 ps in
+  func (u_tracker/u_correlator/corr_imag[23] into
+  u_loop_ctrl/bank_imag_q[23]) and by 0.3 ps in shift
+  (u_ingress/start_inc[11] into u_loop_ctrl/g_beam[0].integral_freq_q[11]).
+  The routed ECO repaired the first with one hold buffer (+1.1 ps, 2 nets
+  routed again, 0 router markers, 108,233 other nets' wires kept and 0
+  lost), but its next session stopped on an estimator error (EST-0104),
+  so the target went on from the detailed router's database. `f052c4f`
+  reads the extracted parasitics again after the session's edits; on a
+  copy of the database that session then repairs the shift endpoint with
+  one hold buffer. Its route, the remaining sessions and a sign-off of the
+  repaired database have not been run to the end.
+- clk_trk's skew over its registers and macro pins is 78.3 ps against
+  80 ps, and crossing pairs reach -75.2 ps: both pass with little room.
+- Mutant survivors 101 to 103 and 108 read the same as the real registers
+  wherever the design reads them, so no port test can catch them
+  ([runs/mutants.rst](runs/mutants.rst), section 5).
+- A restart of one beam within about 50 ns of its start would give the
+  loop filter the second start's words for the first; the first start is
+  flushed before any loop update, so no beam data changes, but MU and INC
+  read the second start's words early. Not simulated.
 - Review U5: no run starts a beam at one end of mu's range.
-- Size: about twice the first estimate (103,761 synthesized cells in
-  run 18).
+- Size: about twice the first estimate (106,224 synthesized cells in
+  run 19).
 - The fakeram macros have typical-only Liberty: paths through them, macro
   power and the drop are estimates.
 
