@@ -35,15 +35,15 @@ into a late clk_trk branch). On the tree database of 08d8f30 (placement
 estimate, slow corner) the pairs read as follows, before and after the new
 step applied by hand to a copy of that database:
 
-=====================  ===========================  ===========================
-crossing               before                       after
-=====================  ===========================  ===========================
-clk_dfe to clk_trk     -88.6 to -37.9 ps, 28 over   -54.8 to -14.8 ps, 0 over
-clk_dfe to clk_io      -82.2 to -30.0 ps, 2 over    -46.6 to -6.4 ps, 0 over
-clk_io to clk_dfe      +28.9 to +82.7 ps, 3 over    +6.2 to +44.5 ps, 0 over
-clk_trk to clk_dfe     +52.4 to +79.5 ps            +30.2 to +58.0 ps
-clk_dfe data registers 24.9 ps                      54.6 ps
-=====================  ===========================  ===========================
+=======================  ===========================  ===========================
+crossing                 before                       after
+=======================  ===========================  ===========================
+clk_dfe to clk_trk       -88.6 to -37.9 ps, 28 over   -54.8 to -14.8 ps, 0 over
+clk_dfe to clk_io        -82.2 to -30.0 ps, 2 over    -46.6 to -6.4 ps, 0 over
+clk_io to clk_dfe        +28.9 to +82.7 ps, 3 over    +6.2 to +44.5 ps, 0 over
+clk_trk to clk_dfe       +52.4 to +79.5 ps            +30.2 to +58.0 ps
+clk_dfe data registers   24.9 ps                      54.6 ps
+=======================  ===========================  ===========================
 
 The worst pairs started at u_ingress/out_toggle and the start words, on
 clk_dfe leaves 15 to 20 ps before its mean. The architecture asks for the
