@@ -117,7 +117,7 @@ its signal wires (flow/save_image.tcl on its 6_final.odb).
 | routing and DRC | 0 markers | 0 router markers, 0 DRC markers in 106 of 529 windows | signoff 19 |
 | scan chains | 8 chains, shift through every chain | 8 chains, 9,915 flops, all shift at their lengths on the final netlist; each walked from scan_in[k] to scan_out[k] on one clock tree | own 19, own 19 main |
 | sustained throughput | >= 8.0 | 8.000 | signoff 19 |
-| antenna sample to beam sample | <= 81.4 ns | 72.4 ns on the workload (68.4 ns transfer to transfer) | signoff 19 |
+| antenna sample to beam sample, referred | <= 81.4 ns | 72.4 ns on the workload; 78.96 ns worst of ten alignments (`make latency-sweep`) | signoff 19, own 19 |
 | symbol end to new tracking words | <= 64 samples | 58 samples | signoff 19 |
 | gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 19 |
 | line and branch coverage | >= 90% | 99.19% / 98.84% | signoff 19 |
@@ -174,7 +174,7 @@ Closed for release 1.1 on main and shown by runs 18 and 19 (not yet released):
   start for both the tracker and the loop filter. The bench's swap and
   framing runs test both and failed on the earlier RTL (92 and 49 errors).
 - Antenna-to-beam latency in every transfer alignment (review L1): 78.96 ns
-  referred at worst on run 18; `make latency-sweep` checks all ten.
+  referred at worst on runs 18 and 19; `make latency-sweep` checks all ten.
 - Two independent reviews of the timing-loop change (rows U1 to U6 and V1
   to V9 of the review table), each finding fixed or stated.
 - Skew at crossing register pairs: -75.2 ps in run 19 (run 18 -92.5 ps),
