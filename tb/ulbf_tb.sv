@@ -20,6 +20,8 @@ module ulbf_tb;
   localparam int    START_TAKEN_CYCLES    = 20;   // a mark into an empty FIFO is taken within 17
   localparam int    PAUSE_PERIODS         = 10;
   localparam int    PAUSE_TRIALS          = 16;
+  localparam int    SETUP_TRIALS          = 6;
+  localparam int    FLUSH_TRIALS          = 8;
   localparam int    RACE_TRIALS           = 30;
   localparam int    RACE_SAMPLES          = 64;
   localparam int    MATCH_LOOKAHEAD       = 256;
@@ -743,6 +745,19 @@ module ulbf_tb;
   int          align_seen         = -1;
   bit          align_mixed        = 1'b0;
 
+  // Marks timed against pclk
+  //
+  // A marked sample waits until its transfer comes no earlier than
+  // mark_release and, with mark_setup at 0 or more, until the next pclk rise
+  // that an access can still take as its setup phase falls mark_setup
+  // clk_dfe cycles (within half a cycle) after the transfer, in slot
+  // mark_slot of the pair.
+  realtime     mark_release       = 0.0;
+  real         mark_setup         = -1.0;
+  int          mark_slot          = -1;
+  realtime     pclk_rise_time     = 0.0;
+  realtime     pair_drive_time    = 0.0;
+
   // beam_tready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_STALLS = 1;
@@ -889,6 +904,9 @@ module ulbf_tb;
       ant_fired = 1'b0;
     end
     phase = (io_cycle + 1 - align_origin) % 5;
+    if (io_cycle % 5 == 0) begin
+      pair_drive_time = $realtime;
+    end
     if (align_forced) begin
       slot = over_rate || (phase - align_request % 5 + align_request / 5 + 5) % 5 < 2;
     end else begin
@@ -902,6 +920,8 @@ module ulbf_tb;
         end
       end else if (align_forced && ant_queue[0].tuser[0] && phase != align_request % 5) begin
         // A symbol's first sample waits for its phase
+      end else if (ant_queue[0].tuser[0] && !mark_timed()) begin
+        // A timed mark waits for its place against pclk
       end else begin
         ant_tvalid = 1'b1;
         ant_tdata  = ant_queue[0].tdata;
@@ -934,6 +954,32 @@ module ulbf_tb;
 
     beam_tready = next_ready();
   endfunction
+
+  // Called on the clk_dfe falling edge after a clk_io edge, so a sample
+  // driven now is taken on the clk_io edge three and a half cycles later
+  function automatic bit mark_timed();
+    realtime transfer;
+    realtime rise;
+    real     setup;
+
+    transfer = $realtime + 3.5 * sample_ns / FRAME_CYCLES;
+    if (transfer < mark_release) begin
+      return 1'b0;
+    end
+    if (mark_setup < 0.0) begin
+      return 1'b1;
+    end
+    rise = pclk_rise_time;
+    while (rise - PCLK_HALF_NS <= $realtime) begin
+      rise += 2.0 * PCLK_HALF_NS;
+    end
+    setup = (rise - transfer) * FRAME_CYCLES / sample_ns;
+    return (mark_slot < 0 || io_cycle % 5 == mark_slot) && setup >= mark_setup - 0.5 && setup < mark_setup + 0.5;
+  endfunction
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+  end
 
   // Outputs on clk_io change only just after a clk_io edge
   logic [67:0] beam_outputs_before = '0;
@@ -2200,6 +2246,8 @@ module ulbf_tb;
 
     pause_in_symbol();
     swap_after_pause();
+    setup_after_mark();
+    access_in_flush();
     send_sample(random_antennas(400), 2'b01);
     wait_sent();
     drain_output();
@@ -2342,6 +2390,158 @@ module ulbf_tb;
     end
     note($sformatf("swaps after a pause: %0d of %0d accesses to the new bank ended with PSLVERR", rejected,
                    PAUSE_TRIALS));
+  endtask
+
+  task automatic send_mark_then_pause();
+    send_sample(random_antennas(400), 2'b01);
+    send_gap(PAUSE_PERIODS);
+    for (int n = 1; n < 16; n++) begin
+      send_sample(random_antennas(400), 2'b00);
+    end
+  endtask
+
+  // Weight access whose order against a swap is free
+  function automatic void free_access(logic [11:0] address, bit write, logic [31:0] value, logic [31:0] data,
+                                      bit error, bit completed);
+    logic [20:0] expected;
+
+    expected = weight_shadow[address[10:9]][address[8]][address[7:2]];
+    if (!completed) begin
+      fail($sformatf("weight access to %03h near a swap never ended", address));
+    end else if (!error && write) begin
+      note_write(address, value);
+    end else if (!error && data[20:0] != expected) begin
+      fail($sformatf("read of %03h near a swap gives %h, expected %h", address, data, expected));
+    end
+  endfunction
+
+  // The access to the new bank is set up 3 to 5 clk_dfe cycles after the
+  // marked transfer, with the mark in either slot of the pair, so that one
+  // slot is taken from the port register while the FIFO is empty. The order
+  // against the swap is free at the ports, and only the unit checks judge it.
+  task automatic setup_after_mark();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [11:0] address;
+    logic [3:0]  selection;
+    bit          error;
+    bit          completed;
+    bit          write;
+    int          marks;
+    int          rejected;
+    real         setup;
+    real         earliest;
+    real         latest;
+
+    rejected = 0;
+    earliest = 1.0e9;
+    latest   = -1.0e9;
+    for (int trial = 0; trial < SETUP_TRIALS; trial++) begin
+      selection = {!symbol_set[0][3], 3'($urandom_range(1))};
+      address   = weight_address(0, selection[3], int'(selection[2:0]) * 8 + $urandom_range(7));
+      write     = trial / 2 % 2 == 0;
+      value     = 32'(weight_shadow[0][address[8]][address[7:2]]);
+
+      wait_sent();
+      repeat (PAUSE_PERIODS * FRAME_CYCLES) @(negedge clk_dfe);
+      section(0, selection);
+      marks      = mark_times.size();
+      mark_slot  = trial % 2;
+      mark_setup = 3.0 + trial / 2;
+      fork
+        send_mark_then_pause();
+        begin
+          wait (ant_tvalid && ant_tuser[0]);
+          @(negedge pclk);
+          apb_immediate = 1'b1;
+          apb_access(write, address, value, data, error, completed);
+        end
+      join
+      mark_setup = -1.0;
+      mark_slot  = -1;
+
+      free_access(address, write, value, data, error, completed);
+      setup    = (apb_start_time - mark_times[marks]) * FRAME_CYCLES / sample_ns - 0.5;
+      earliest = setup < earliest ? setup : earliest;
+      latest   = setup > latest ? setup : latest;
+      rejected += error;
+    end
+    note($sformatf("setup %0.1f to %0.1f cycles after the marked transfer: %0d of %0d accesses ended with PSLVERR",
+                   earliest, latest, rejected, SETUP_TRIALS));
+  endtask
+
+  // Beam 0 is stopped at a mark that follows a pause, and the mark selects
+  // the bank that the stopping symbol did not use. That bank is closed only
+  // in the flush frame, so an access to it ends with PSLVERR exactly when it
+  // meets that frame. The setup phase comes first, on a pclk rise chosen so
+  // that the marked transfer follows it at a distance that steps through a
+  // frame, in either slot of the pair.
+  task automatic access_in_flush();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [11:0] address;
+    bit          error;
+    bit          completed;
+    bit          write;
+    int          bank;
+    int          set;
+    int          hits;
+    real         cycle;
+    real         target;
+    realtime     setup;
+    realtime     transfer;
+
+    hits  = 0;
+    cycle = sample_ns / FRAME_CYCLES;
+    for (int trial = 0; trial < FLUSH_TRIALS; trial++) begin
+
+      // A short symbol of beam 0 on one bank
+      bank = $urandom_range(1);
+      set  = $urandom_range(1);
+      apb_write(REG_CTRL, 32'((1 << NB) - 1));
+      section(0, {1'(bank), 3'(set)});
+      send_symbol(16, 1'b0, 400);
+      wait_sent();
+
+      // Stopped at the next mark, which selects the other bank
+      apb_write(REG_CTRL, 32'((1 << NB) - 2));
+      section(0, {1'(1 - bank), 3'(set)});
+      address = weight_address(0, 1 - bank, set * 8 + $urandom_range(7));
+      write   = trial % 2 == 0;
+      value   = 32'(weight_shadow[0][address[8]][address[7:2]]);
+      target  = 1.0 + 2 * (trial / 2);
+      repeat (PAUSE_PERIODS * FRAME_CYCLES) @(negedge clk_dfe);
+
+      mark_release = 1.0e12;
+      fork
+        send_mark_then_pause();
+        begin
+          forever begin
+            @(negedge pclk);
+            setup    = $realtime + PCLK_HALF_NS;
+            transfer = pair_drive_time + (3.5 + 4 * (trial % 2)) * cycle;
+            while (transfer - 3.5 * cycle <= $realtime || transfer < setup + (target - 2.0) * cycle) begin
+              transfer += 20.0 * cycle;
+            end
+            if (transfer < setup + (target + 2.0) * cycle) begin
+              break;
+            end
+          end
+          mark_release  = transfer - cycle;
+          apb_immediate = 1'b1;
+          apb_access(write, address, value, data, error, completed);
+        end
+      join
+      mark_release = 0.0;
+
+      free_access(address, write, value, data, error, completed);
+      hits += error;
+    end
+    apb_write(REG_CTRL, 32'((1 << NB) - 1));
+    note($sformatf("flush frames: %0d of %0d accesses to the next bank ended with PSLVERR", hits, FLUSH_TRIALS));
+    if (hits == 0) begin
+      fail("no weight access met a flush frame");
+    end
   endtask
 
   // ==========================================================================
@@ -2776,6 +2976,84 @@ module ulbf_tb;
     end
   end
 
+  // Running symbol's weight bank closed to APB
+  //
+  // The bench follows each beam's state from the framing decision at the end
+  // of every frame and judges the accesses seen at the macro ports against it.
+  // The bank's own active flag is not read, so a wrong flag cannot hide here.
+  int guard_accesses = 0;
+  int guard_closed   = 0;
+  int guard_flushes  = 0;
+
+  for (genvar b = 0; b < NB; b++) begin : g_weight_guard
+    bit       running       = 1'b0;
+    bit       flushing      = 1'b0;
+    bit       bank          = 1'b0;
+    bit       executes      = 1'b0;
+    bit       answer_due    = 1'b0;
+    bit       answer_closed = 1'b0;
+    bit       closed;
+    bit       mac_reads;
+    bit [5:0] mac_word;
+
+    always @(negedge dut.dfe_clock) begin
+      if (!dfe_checking || dut.dfe_reset) begin
+        running    = 1'b0;
+        flushing   = 1'b0;
+        bank       = 1'b0;
+        executes   = 1'b0;
+        answer_due = 1'b0;
+      end else begin
+
+        // Writes at the macro of the closed bank
+        closed = running || flushing;
+        weight_write_closed: assert (!(closed && (bank ? dut.g_beam[b].u_weight_bank.u_sram_bank1.write_enable
+                                                       : dut.g_beam[b].u_weight_bank.u_sram_bank0.write_enable)))
+          else fail($sformatf("beam %0d: APB write reached weight bank %0d of the running symbol", b, bank));
+
+        // Reads at the macro of the closed bank
+        mac_reads = dut.seq_valid && (dut.seq_run[b] || dut.seq_flush[b]) && !dut.seq_phase[3]
+                    && dut.seq_set[b][3] == bank;
+        mac_word  = {dut.seq_set[b][2:0], dut.seq_phase[2:0]};
+        if (executes && closed && !dut.wb_write && dut.wb_bank == bank) begin
+          weight_read_closed: assert (!((bank ? dut.g_beam[b].u_weight_bank.u_sram_bank1.chip_enable
+                                              : dut.g_beam[b].u_weight_bank.u_sram_bank0.chip_enable)
+                                        && (bank ? dut.g_beam[b].u_weight_bank.u_sram_bank1.address
+                                                 : dut.g_beam[b].u_weight_bank.u_sram_bank0.address) == dut.wb_word
+                                        && !(mac_reads && mac_word == dut.wb_word)))
+            else fail($sformatf("beam %0d: APB read reached weight bank %0d of the running symbol", b, bank));
+        end
+
+        // Response of the access in flight
+        if (dut.wb_done[b] && answer_due) begin
+          weight_response: assert (dut.wb_error[b] == answer_closed && (!answer_closed || dut.wb_rdata[b] == '0))
+            else fail($sformatf("beam %0d: weight access to bank %0d ended with error %0d data %h, the bank was %s",
+                                b, dut.wb_bank, dut.wb_error[b], dut.wb_rdata[b], answer_closed ? "closed" : "open"));
+          answer_due = 1'b0;
+        end
+        if (executes) begin
+          answer_due     = 1'b1;
+          answer_closed  = closed && dut.wb_bank == bank;
+          guard_accesses++;
+          guard_closed  += answer_closed;
+          guard_flushes += flushing;
+        end
+
+        // State for the next cycle
+        executes = dut.wb_request[b];
+        if (dut.u_ingress.frame_end && dut.u_ingress.sample_first) begin
+          flushing = running && !dut.cfg_beam_enable[b];
+          running  = dut.cfg_beam_enable[b];
+          if (dut.u_ingress.head_user_q[0]) begin
+            bank = dut.u_ingress.head_set_q[b][3];
+          end
+        end else if (dut.u_ingress.frame_end) begin
+          flushing = 1'b0;
+        end
+      end
+    end
+  end
+
 `endif
 
   // ==========================================================================
@@ -2839,6 +3117,10 @@ module ulbf_tb;
   end
 
   function automatic void finish_bench();
+`ifdef ULBF_UNIT_CHECKS
+    note($sformatf("weight accesses judged at the macros: %0d, %0d to a closed bank, %0d in a flush frame",
+                   guard_accesses, guard_closed, guard_flushes));
+`endif
     $display("test %s seed %0d: %0d samples in, %0d beats checked, %0d errors", test_name, seed,
              samples_sent, beats_checked, errors);
     if (errors == 0) begin
