@@ -170,10 +170,10 @@ with delays of both signs. Run 18 took the change through the full flow
 (runs/run18.rst): the bench's 12 runs, the fractional run among them,
 pass on the RTL, and all 24 gate-level runs pass on its synthesized and
 final netlists, so R7, S2 and S8 are closed by run 18 together with the
-model tests. Release 1.1 itself is not signed off: run 19, the layout of
-the RTL with the later weight-bank and start-word repairs, misses one hold
-endpoint at FF in each mode (-1.7 ps func, -0.3 ps shift), unrelated to
-the timing loop; its crossing-pair skew reads -75.2 ps against 80 ps.
+model tests. Run 19, the layout of the RTL with the later weight-bank and
+start-word repairs, is signed off after its routed ECO (one hold buffer in
+each mode at FF), with crossing-pair skew at -75.4 ps against 80 ps.
+Release 1.1 itself has not been released.
 
 4. Timing-loop change for release 1.1
 =====================================

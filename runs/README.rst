@@ -42,6 +42,7 @@ run  netlist             box (um)    stage       WNS          TNS         hold W
 18   release 1.1 RTL     224.532     sign-off    +33.9 ps     0           -4.5 ps    n/a       0+0     53.91%
 19   release 1.1 RTL     224.532     global rt.  +11.0 ps     0           +10.0 ps   0         n/a     n/a
 19   release 1.1 RTL     224.532     sign-off    +30.8 ps     0           -1.7 ps    n/a       0+0     54.60%
+19   release 1.1 RTL     224.532     sign-off    +30.8 ps     0           +1.5 ps    n/a       0+0     54.60%
 ===  ==================  ==========  ==========  ===========  ==========  =========  ========  ======  ===================
 
 The worst setup clock is clk_trk in every run.  The worst hold is on
@@ -203,7 +204,11 @@ crossing registers on late leaves. Its routed ECO repaired the func hold
 miss and then stopped on EST-0104 in the shift session, so sign-off read
 the detailed router's database: SIGNOFF FAIL on two hold endpoints at FF
 (-1.7 ps func, -0.3 ps shift) and on the record of the moved figures.
-Crossing-pair skew passes at -75.2 ps.
+Crossing-pair skew passes at -75.2 ps. The routed ECO of f052c4f was then
+run again on the same router database, and it repaired both endpoints with
+one hold buffer each (+1.1 ps func, +1.6 ps shift). The repaired database,
+the second sign-off row of run 19, ends SIGNOFF PASS (29 passed) at
+6d86963, and every own check passes.
 
 The routed ECO trials on copies of run 16's and run 18's routed
 databases are in eco_trial.rst.

@@ -8,6 +8,12 @@ carries the flow changes that no run had used before: the shift sessions'
 port reference chosen as sign-off chooses it, the 25 ps port hold margin,
 and the routed ECO that repairs.
 
+Its first sign-off (sections 4 to 6) read the detailed router's database,
+because the routed ECO stopped in its third session, and failed on two hold
+endpoints at FF. The stage was fixed (f052c4f) and run again at 19135a2 on
+the same router database, and the repaired database ends SIGNOFF PASS
+with every own check passing (sections 7 to 9).
+
 1. How it ran
 -------------
 
@@ -26,6 +32,15 @@ and the routed ECO that repairs.
   target went on from the detailed router's database: final stage, GDS,
   views, power sources, `signoff run` in full (35 minutes) and the own
   checks.
+- 18:12 the next day: the worktree moved to 19135a2 (f052c4f's routed ECO;
+  no other input of the flow changed since f4143cf) and ran ``make eco`` on
+  the same build folder, then the final stage, GDS, views, power sources,
+  `signoff run` in full and the own checks, as the tail of ``make
+  signoff`` does. Before sign-off started, the worktree moved to 6d86963,
+  which empties the pending list and adds the bench's weight-access check
+  (a0893c7); neither touches an input of the flow. The ECO took 90
+  minutes, the final stage to the views 28, sign-off 27 and the own checks
+  28.
 
 2. The tree
 -----------
@@ -201,17 +216,125 @@ The weight macros' clock pins lie at 340.2 to 359.1 ps and the tracking
 macros' at 402.4 to 463.3 ps; the latest tracking macro sets clk_trk's
 figure, 1.7 ps inside the limit.
 
-7. Not run or unchecked
+7. The routed ECO again
 -----------------------
 
-- The routed ECO with f052c4f's fix: on a copy of the func session's
-  output, its shift session repaired the endpoint (1 hold buffer) and was
-  still in the router's first iteration, with its cores shared with the
-  target's sign-off, when this record was written. Its remaining sessions,
-  GDS and a sign-off of the repaired database were not run.
-- No `signoff run --release`, no DRC draws with other seeds, no refreeze.
+``make eco`` of 19135a2 ran its five sessions on the router's database
+(5_3_fillcell). func at SS found nothing to repair (+30.8 ps). func at FF
+repeated the first attempt: one hold buffer, 2 nets routed again, +1.1 ps.
+shift at FF, where the first attempt had stopped, now read the extracted
+parasitics again after its edits and repaired::
+
+   [INFO FLW-0977] eco shift: setup n/a ps, hold -0.3 ps, n/a slew or capacitance misses: repair on the routed database, 108290 routed nets, 10607327 wire entries
+   [INFO FLW-0971] eco shift: 1 new or resized cells (1 added, 0 resized)
+   [INFO FLW-0972] eco shift: 2 nets to route again
+   [INFO FLW-0980] eco shift: other nets' wires: 108216 kept, 73 changed by the router, 0 lost
+   [INFO FLW-0982] eco shift: setup n/a ps, hold 1.6 ps, n/a slew or capacitance misses after the routed repair
+
+shift at SS (+4.9 ps) and the closing func session at SS (+30.8 ps) passed
+their databases on unchanged. The following table gives each repairing
+session.
+
+==================  =========  =========  ========  ===========================  =========================
+session             before     after      cells     router markers by iteration  other nets' wires
+==================  =========  =========  ========  ===========================  =========================
+func, FF (hold)     -1.7 ps    +1.1 ps    1 buffer  166, 139, 135, 1, 0          108,233 kept, 54 changed
+shift, FF (hold)    -0.3 ps    +1.6 ps    1 buffer  82, 80, 80, 2, 2, 0          108,216 kept, 73 changed
+==================  =========  =========  ========  ===========================  =========================
+
+No wire of another net was lost in either session. Each router pass took
+about 29 minutes at 8 threads with a peak of 37.6 GB.
+
+8. Sign-off of the repaired database
+------------------------------------
+
+`signoff run` in full on the repaired database ended::
+
+   SIGNOFF PASS ulbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst hold endpoints at FF are now u_tracker/u_correlator/corr_imag[42]
+into u_loop_ctrl/bank_imag_q[42] in func (+1.5 ps) and u_ingress/start_mu[4]
+into u_loop_ctrl/g_beam[0].mu_q[4] in shift (+1.6 ps). The record check
+passed 19 of 19 against runs/signoff.csv as written after the first
+sign-off. The bench ran with the weight-access trials of a0893c7 (17 of 17,
+the figures unchanged), and so did the 24 gate-level runs on the
+synthesized and final netlists, which all pass. DRC read 0 markers in the
+106 windows of the default draw; two further draws on the same database
+are given in section 9.
+
+=========================================  ===========================  ===========================
+figure                                     first sign-off               repaired
+=========================================  ===========================  ===========================
+setup, func, SS / TT / FF                  +30.8 / +153.3 / +206.9 ps   +30.8 / +153.0 / +206.8 ps
+hold, func, SS / TT / FF                   +9.4 / +6.0 / **-1.7 ps**    +9.3 / +6.3 / +1.5 ps
+setup, shift, SS                           +797.2 ps                    +797.2 ps
+hold, shift, SS / TT / FF                  +5.3 / +3.8 / **-0.3 ps**    +4.9 / +3.4 / +1.6 ps
+clock-pin slew, TT                         58.2 ps                      58.2 ps
+static drop, worst rail (VDD)              1.84%                        1.84%
+power, workload, SS                        121.0 mW                     121.0 mW
+wire length                                516,300 um                   516,308 um
+placed cells                               107,225                      107,227
+sign-off                                   **FAIL** (27 passed)         PASS (29 passed)
+=========================================  ===========================  ===========================
+
+9. Own checks of the repaired database
+--------------------------------------
+
+All own checks of ``make signoff`` passed, and the script ended with status
+0. clock-check read::
+
+   PASS insertion_clk_dfe  mean 358.6 ps, band 332.5 to 367.5 ps
+   PASS insertion_clk_trk  mean 408.4 ps, band 399.0 to 441.0 ps
+   PASS insertion_clk_io   mean 415.4 ps, band 399.0 to 441.0 ps
+   PASS skew_clk_dfe       55.0 ps over 2279 data registers and 8 macro clock pins, limit 80 ps
+   PASS skew_clk_trk       78.5 ps over 4474 data registers and 12 macro clock pins, limit 80 ps
+   PASS skew_clk_io        47.3 ps over 3081 data registers and 0 macro clock pins, limit 80 ps
+   PASS macro_clock_pins   20 macros, 0 without an arrival of clk_dfe, clk_trk or clk_io
+   PASS crossing_skew      worst -75.4 ps over 21605 register pairs, limit 80 ps
+
+The skew figures differ from the first pass by up to 1.5 ps. The two ECO
+sessions changed the wires of 127 other nets, and which of those are clock
+nets was not examined. The crossing table passes in both modes at SS and
+FF with no negative slack. Its worst hold is clk_trk to clk_io in func
+(+1.5 ps at FF) and clk_dfe to clk_io or pclk in shift (+1.6 ps at FF),
+and it is now doc/crossings.rst.
+check-routed (8 chains, lengths 1491 1492 1540 82 1140 1491 1138 1541),
+scan shift through every chain (9,915 flops, 3,466 scan_clk cycles),
+slvt-share (23.80% of 107,227 cells), utilization (54.60%), views-check,
+four-state runs on the RTL and the final netlist, the latency sweep (worst
+78.958 ns referred) and port-arcs (0 of 80 arcs missing or over 10 ps
+apart) passed, and each fault target rejected its bad inputs.
+
+``signoff run --only drc --seed 2`` and ``--seed 3`` drew further windows
+on the repaired database; they are listed in the following table.
+
+=======  ==============  =======
+seed     windows         markers
+=======  ==============  =======
+default  106 of 529      0
+2        106 of 529      0
+3        106 of 529      0
+=======  ==============  =======
+
+Which windows the three draws share was not examined, so together they
+judge between 106 and 318 of the 529 windows.
+
+routed19.png shows the repaired block (``make image-routed`` on its
+6_final.odb, saved under that name).
+
+10. Not run or unchecked
+------------------------
+
+- No `signoff run --release` was run, and runs/rtl_freeze.rst was not
+  renewed: the release steps were not part of this work.
+- The repaired database comes from the router's database of the first
+  pass and a routed ECO of a later commit, not from one clean ``make
+  signoff``. The flow inputs of every stage before the ECO are the same at
+  6d86963, so a clean run should repeat it, but that was not run.
 - A restart of one beam within about 50 ns of its start (two CTRL writes)
   would load the loop filter with the second start's words before the
   first start reaches it. The first start is flushed before any loop
   update, so no beam sample changes, but MU and INC read the second
   start's words early. Reasoned only, not simulated.
+- clk_trk's skew over its registers and macro pins (78.5 ps) and the
+  crossing pairs (-75.4 ps) pass with little room.

@@ -24,16 +24,18 @@ inputs, ends SIGNOFF PASS by itself with every own script passing
 Release 1.1, which fixes the timing loop's asymmetry (review S8) and
 repairs two port faults (the weight bank of a running symbol open to APB in
 frames without a sample, and MU_INIT and INC_INIT read twice for one
-start), is in progress and **not signed off or released**. Its RTL is on
-main; the RTL freeze is lifted for it ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-Run 19 is the one layout of that RTL, with clk_dfe's crossing registers
-on late leaves ([runs/run19.rst](runs/run19.rst)). It routes with no
-overflow and no router marker and ends SIGNOFF FAIL on two hold endpoints
-at FF only (func -1.7 ps, shift -0.3 ps): the routed ECO repaired the func
-one (+1.1 ps) but its shift session stopped on an estimator error, so the
-target took the detailed router's database. Commit `f052c4f` fixes that
-session; a repair of run 19's database with it had not finished at the
-time of writing. Crossing-pair skew, run 18's open own check, now passes.
+start), has its RTL on main; the RTL freeze is lifted for it
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Run 19 is the one layout of
+that RTL, with clk_dfe's crossing registers on late leaves
+([runs/run19.rst](runs/run19.rst)). Its first sign-off failed on two hold
+endpoints at FF, because the routed ECO stopped on an estimator error and
+the target took the detailed router's database. With the stage fixed
+(`f052c4f`), the routed ECO, the final stage and sign-off were run again
+on the same router database (the ECO at `19135a2`, sign-off at `6d86963`,
+whose flow inputs are the same): one hold buffer for each endpoint, and the repaired database ends **SIGNOFF PASS** (29 passed) with
+every own check passing. Release 1.1 is **not released**: no `signoff run
+--release` was run on it, and the repaired database comes from that ECO
+run rather than from one clean `make signoff`.
 
 ## Targets and results
 
@@ -85,51 +87,49 @@ specification's assumption of 42 mW).
 Release 1.0's DRC figure is signoff's judgement of its own draw of the
 die's 10 um windows (106 of 529 on each run), not of the whole die.
 
-### Release 1.1 work
+### Release 1.1 RTL on main (run 19, repaired)
 
 *run 19* is the one layout of the release 1.1 RTL with the weight bank
 and start-word repairs: `make cts` at `08d8f30`, then `make redo-cts` and
-`make signoff` at `f4143cf`, whose earlier stages are the same
-([runs/run19.rst](runs/run19.rst)). *signoff 19* is `signoff run` in full
-inside that target, on the detailed router's database, since the routed
-ECO stage failed (section 4 of the record). *own 19* is the project's own
-scripts inside the target, and *own 19, main* the same scripts of `54187bd`
-(macro clock pins, scan chains) run on run 19's database after it. Run 18
-([runs/run18.rst](runs/run18.rst)) was the previous RTL of release 1.1.
-[runs/routed19.png](runs/routed19.png) shows run 19's routed block with
-its signal wires (flow/save_image.tcl on its 6_final.odb).
+`make signoff` at `f4143cf`, whose earlier stages are the same. Its routed
+ECO, final stage, views, sign-off and own checks were then run again on
+the same router database, the ECO at `19135a2` and sign-off and the own
+checks at `6d86963` ([runs/run19.rst](runs/run19.rst), sections 7 to 9). *signoff 19r* is `signoff run` in full on that
+repaired database, and *own 19r* the project's own scripts of `6d86963` on
+it; *draws 19r* are `signoff run --only drc --seed N` on it.
+[runs/routed19.png](runs/routed19.png) shows the repaired block with its
+signal wires (flow/save_image.tcl on its 6_final.odb).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +30.8 / +153.3 / +206.9 ps | signoff 19 |
-| hold, func, SS / TT / FF | >= 0 | +9.4 / +6.0 / **-1.7 ps** (one endpoint) | signoff 19 |
-| setup, shift, SS | >= 0 | +797.2 ps (reset ports' bound) | signoff 19 |
-| hold, shift, SS / TT / FF | >= 0 | +5.3 / +3.8 / **-0.3 ps** (one endpoint) | signoff 19 |
-| mean insertion delay | 350 / 420 ps within 5% | 358.6 / 408.3 / 415.3 ps | own 19 |
-| skew within a domain, data registers and macro clock pins | <= 80 ps | 56.5 / 78.3 / 46.7 ps (clk_dfe / clk_trk / clk_io; macro pins 340.2 to 359.1 ps on clk_dfe, 402.4 to 463.3 ps on clk_trk) | own 19, main |
-| skew at crossing pairs | <= 80 ps | -75.2 ps over 21,605 pairs | own 19 |
-| clock slew | <= 60 ps | 58.2 ps (TT) | signoff 19 |
-| slew, capacitance, fanout | within the limits | met at every corner | signoff 19 |
-| static IR drop per rail | <= 3% | 1.84% (11.6 mV) | signoff 19 |
-| power, workload, SS | none | 121.0 mW (macros 91.2 mW, estimate) | signoff 19 |
-| utilization of the L core, routed | 53 to 55% | 54.60% | own 19 |
-| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 19 |
-| routing and DRC | 0 markers | 0 router markers, 0 DRC markers in 106 of 529 windows | signoff 19 |
-| scan chains | 8 chains, shift through every chain | 8 chains, 9,915 flops, all shift at their lengths on the final netlist; each walked from scan_in[k] to scan_out[k] on one clock tree | own 19, own 19 main |
-| sustained throughput | >= 8.0 | 8.000 | signoff 19 |
-| antenna sample to beam sample, referred | <= 81.4 ns | 72.4 ns on the workload; 78.96 ns worst of ten alignments (`make latency-sweep`) | signoff 19, own 19 |
-| symbol end to new tracking words | <= 64 samples | 58 samples | signoff 19 |
-| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 19 |
-| line and branch coverage | >= 90% | 99.19% / 98.84% | signoff 19 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | signoff 19 |
-| size | about 105,000 synthesized, 107,000 placed | 106,224 synthesized cells, 107,225 placed cells | signoff 19 |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (27 passed; failed: slack, record) | signoff 19 |
+| setup, func, SS / TT / FF | >= 0 | +30.8 / +153.0 / +206.8 ps | signoff 19r |
+| hold, func, SS / TT / FF | >= 0 | +9.3 / +6.3 / +1.5 ps | signoff 19r |
+| setup, shift, SS | >= 0 | +797.2 ps (reset ports' bound) | signoff 19r |
+| hold, shift, SS / TT / FF | >= 0 | +4.9 / +3.4 / +1.6 ps | signoff 19r |
+| crossing table, func and shift, SS and FF | no negative slack | no negative slack in any group; worst hold +1.5 ps ([doc/crossings.rst](doc/crossings.rst)) | own 19r |
+| mean insertion delay | 350 / 420 ps within 5% | 358.6 / 408.4 / 415.4 ps | own 19r |
+| skew within a domain, data registers and macro clock pins | <= 80 ps | 55.0 / 78.5 / 47.3 ps (clk_dfe / clk_trk / clk_io) | own 19r |
+| skew at crossing pairs | <= 80 ps | -75.4 ps over 21,605 pairs | own 19r |
+| clock slew | <= 60 ps | 58.2 ps (TT) | signoff 19r |
+| slew, capacitance, fanout | within the limits | met at every corner | signoff 19r |
+| static IR drop per rail | <= 3% | 1.84% VDD (11.6 mV), 1.29% VSS (8.1 mV) | signoff 19r |
+| power, workload, SS | none | 121.0 mW (macros 91.2 mW, estimate) | signoff 19r |
+| utilization of the L core, routed | 53 to 55% | 54.60% | own 19r |
+| die area | 49,700 to 50,600 um2 | 50,439 um2 | signoff 19r |
+| routing and DRC | 0 markers | 0 router markers; 0 DRC markers in each of three draws of 106 of the 529 windows (seeds default, 2 and 3; together 106 to 318 windows, the overlap not examined) | signoff 19r, draws 19r |
+| scan chains | 8 chains, shift through every chain | 8 chains, 9,915 flops, all shift at their lengths on the final netlist; each walked from scan_in[k] to scan_out[k] on one clock tree | own 19r |
+| sustained throughput | >= 8.0 | 8.000 | signoff 19r |
+| antenna sample to beam sample, referred | <= 81.4 ns | 72.4 ns on the workload; 78.96 ns worst of ten alignments (`make latency-sweep`) | signoff 19r, own 19r |
+| symbol end to new tracking words | <= 64 samples | 58 samples | signoff 19r |
+| gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | signoff 19r |
+| line and branch coverage | >= 90% | 99.19% / 98.84% | signoff 19r |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | signoff 19r |
+| size | about 105,000 synthesized, 107,000 placed | 106,224 synthesized cells, 107,227 placed cells | signoff 19r |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, record 19 of 19) | signoff 19r |
 
-The record check failed on synthesized cells and wire length, which the
-repairs moved by more than 2%; runs/signoff.csv now holds run 19's
-figures for those checks (`signoff run --only size,routing --record`).
-
-Bold figures miss their limit.
+The first sign-off of run 19, on the router's database, had read -1.7 ps
+(func) and -0.3 ps (shift) of hold at FF; its figures are in section 5 of
+the run record.
 
 ## What is closed and what is open
 
@@ -162,7 +162,7 @@ Closed in release 1.0:
   (run 15, with the pending list empty; run 14 had ended FAIL only on two
   stale pending rows).
 
-Closed for release 1.1 on main and shown by runs 18 and 19 (not yet released):
+Closed for release 1.1 on main and shown by runs 18 and 19 (not released):
 
 - Timing loop (review S8, R7, S2): interpolation at n - 0.5 + mu, the
   discriminator at offsets 0 and +1 and the halved long-prefix product;
@@ -173,37 +173,39 @@ Closed for release 1.1 on main and shown by runs 18 and 19 (not yet released):
   sample included, and MU_INIT and INC_INIT are taken once at a beam's
   start for both the tracker and the loop filter. The bench's swap and
   framing runs test both and failed on the earlier RTL (92 and 49 errors).
+  `make bench-units` also judges every weight access at the macros
+  against each beam's state taken from the ingress's framing, flush frames
+  and accesses set up 3 to 5 clk_dfe cycles after a mark included; on the
+  earlier RTL it fails both swap runs (50 and 52 messages).
 - Antenna-to-beam latency in every transfer alignment (review L1): 78.96 ns
   referred at worst on runs 18 and 19; `make latency-sweep` checks all ten.
 - Two independent reviews of the timing-loop change (rows U1 to U6 and V1
   to V9 of the review table), each finding fixed or stated.
-- Skew at crossing register pairs: -75.2 ps in run 19 (run 18 -92.5 ps),
+- Skew at crossing register pairs: -75.4 ps in run 19 (run 18 -92.5 ps),
   with clk_dfe's crossing registers on leaves about 25 ps after its mean.
 - The own clock check judges the macro clock pins with the data registers
-  (78.3 ps on clk_trk in run 19), and the CI floorplan check walks the
+  (78.5 ps on clk_trk in run 19), and the CI floorplan check walks the
   eight scan chains.
+- Hold at FF in both modes on run 19: the routed ECO (`make eco`) repairs
+  on the routed database, one hold buffer for each of the two endpoints
+  (func -1.7 to +1.1 ps, shift -0.3 to +1.6 ps), with 2 nets routed again
+  each and no other net's wire lost, and run 19's repaired database ends
+  SIGNOFF PASS.
 - Hand-off timing models: the ports on clk_io have arcs related to the
   clk_dfe edge on which clk_io rises; `make port-arcs` and its fault
   target run inside `make signoff`.
 
 Open (each is also in [doc/design_review.rst](doc/design_review.rst),
 [doc/integration.rst](doc/integration.rst) or [runs/](runs/README.rst);
-the two hold misses stand in signoff/pending with run 19's figures):
+signoff/pending is empty):
 
-- Release 1.1 is not signed off. Run 19 misses hold at FF by 1.7 ps in
-  func (u_tracker/u_correlator/corr_imag[23] into
-  u_loop_ctrl/bank_imag_q[23]) and by 0.3 ps in shift
-  (u_ingress/start_inc[11] into u_loop_ctrl/g_beam[0].integral_freq_q[11]).
-  The routed ECO repaired the first with one hold buffer (+1.1 ps, 2 nets
-  routed again, 0 router markers, 108,233 other nets' wires kept and 0
-  lost), but its next session stopped on an estimator error (EST-0104),
-  so the target went on from the detailed router's database. `f052c4f`
-  reads the extracted parasitics again after the session's edits; on a
-  copy of the database that session then repairs the shift endpoint with
-  one hold buffer. Its route, the remaining sessions and a sign-off of the
-  repaired database have not been run to the end.
-- clk_trk's skew over its registers and macro pins is 78.3 ps against
-  80 ps, and crossing pairs reach -75.2 ps: both pass with little room.
+- Release 1.1 is not released. Run 19's repaired database is signed off,
+  but no `signoff run --release` was run, the RTL was not frozen again,
+  and the database comes from the routed ECO of `19135a2` on run 19's
+  router database, not from one clean `make signoff` of one commit.
+- clk_trk's skew over its registers and macro pins is 78.5 ps against
+  80 ps, crossing pairs reach -75.4 ps, and hold at FF has 1.5 ps in func
+  and 1.6 ps in shift: all pass with little room.
 - Mutant survivors 101 to 103 and 108 read the same as the real registers
   wherever the design reads them, so no port test can catch them
   ([runs/mutants.rst](runs/mutants.rst), section 5).
@@ -229,12 +231,12 @@ Verilog and Python 3. All of them are installed on the project's machines.
 | `make ci` | the test command: model tests, case check, four-state checks and their faults, bench, mutants and coverage, flow through placement, floorplan check with its bad inputs, signoff's early run |
 | `make bench` | signoff's lock, design and bench checks |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow` |
-| `make signoff` | from a clean checkout: the flow to global route, the shift- and func-mode repair at global route, detailed route, the routed check (`make eco`), GDS, the hand-off views, `signoff run` in full and the own checks with their bad inputs; a miss found by the routed check fails the target but does not stop it (run 14 ran through) |
+| `make signoff` | from a clean checkout: the flow to global route, the shift- and func-mode repair at global route, detailed route, the routed check (`make eco`), GDS, the hand-off views, `signoff run` in full and the own checks with their bad inputs; if the routed repair fails, the target goes on from the detailed router's database so that sign-off reads the misses, and then fails |
 | `make views` | GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, and both modes' constraints into `build/views`, one corner a session |
 | `make port-arcs` | a few port arcs of the Liberty views against the database at SS and FF |
 | `make redo-cts`, `redo-grt`, `redo-route`, `redo-final` | one stage again from the saved database before it |
 | `make grt-repair` | hold repair in shift, then setup and hold in func, on the global-routed database before detailed routing |
-| `make eco` | timing and slew checks of both modes on the routed database with extracted parasitics (shift mode with SE held at the scan flops); passes the database on unchanged or stops where a repair would be needed (run12.rst) |
+| `make eco` | timing and slew checks of both modes on the routed database with extracted parasitics (shift mode with SE held at the scan flops), one session a mode and corner; a session with a miss repairs it, legalizes the new cells and routes only the changed nets again, keeping every other wire (run19.rst, section 7) |
 | `make check-floorplan`, `check-routed` | floorplan, pin, macro, supply, layer and scan targets on the placed or routed database |
 | `make scan-shift`, `clock-check`, `slvt-share`, `utilization`, `crossings` | the own scripts on the final netlist and database; `scan-shift-fault`, `clocks-fault` and `crossings-fault` run their bad inputs, which must fail |
 | `make fourstate`, `fourstate-netlist` | the two four-state simulations of the RTL, and the divider alignment on the routed netlist with the kit's cell models |
