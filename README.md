@@ -98,7 +98,9 @@ checks at `6d86963` ([runs/run19.rst](runs/run19.rst), sections 7 to 9). *signof
 repaired database, and *own 19r* the project's own scripts of `6d86963` on
 it; *draws 19r* are `signoff run --only drc --seed N` on it.
 [runs/routed19.png](runs/routed19.png) shows the repaired block with its
-signal wires (flow/save_image.tcl on its 6_final.odb).
+signal wires (flow/save_image.tcl on its 6_final.odb). The repair needs no
+ECO script or metal patch of its own: it is the flow's `make eco` stage
+as committed at `19135a2`, and no earlier ECO script is kept in the tree.
 
 | target | limit | measured | source |
 |---|---|---|---|
